@@ -1,0 +1,212 @@
+.. ===========================================================================
+.. plan.rst : Dingle-TPS specification, floorplan and clocking
+.. ===========================================================================
+
+==============================
+Dingle-TPS Specification
+==============================
+
+1 Design
+========
+
+Dingle-TPS splits touching parcels in the height images of a parcel
+singulation controller. Rows of 12-bit heights arrive on an AXI4-Stream port,
+eight pixels per beat. The block subtracts a programmed belt plane, filters
+the heights with a 3x3 median, and marks foreground pixels above a threshold.
+A chamfer 3-4 distance transform over a ten-row band finds the deep cores of
+each parcel. Two streaming labelers then label the foreground and the cores,
+and every foreground pixel is given to a core. The block streams out one
+split label per pixel and a descriptor for every split region.
+
+The block is one flat level, ``dingle_tps``, in IHP SG13G2. It runs at
+155 MHz on pix_clk and contains 15 SRAM macros. A 100 MHz fabric clock runs
+the AHB-Lite register file and a 289-bit frame-buffer bus that passes through
+the block in two register stages. Ports, formats and registers are given in
+the Dingle-TPS Interface document.
+
+The pipeline processes eight pixels (one word) per pix_clk cycle. Every unit
+is given below in data-flow order.
+
+==================  ===========================================================
+Unit                Function
+==================  ===========================================================
+tps_stream_in       input skid buffer, frame and row counting, register copy
+tps_front_end       belt-plane subtraction, 3x3 median, threshold
+tps_distance        chamfer 3-4 distance over the ten-row band, core test
+tps_labeler (fg)    labels of the foreground mask
+tps_labeler (core)  labels of the core mask, carried to the assigned pixels
+tps_splitter        region statistics, descriptor records
+tps_stream_out      label and descriptor output buffers
+tps_ahb_regs        AHB-Lite slave and register file (fab_clk)
+tps_passthru        two register stages of the frame-buffer bus (fab_clk)
+==================  ===========================================================
+
+2 Function
+==========
+
+This section defines every output bit. The reference model implements it
+directly, and the testbench compares each output beat with the model. In
+this section W and H are the frame's width and height after the limits of the
+register map, and a word is the eight pixels of one beat. Pixels outside the
+image are background, with height 0 and distance 0.
+
+2.1 Belt plane and median
+-------------------------
+
+The belt-relative height of pixel (x, y) is
+
+.. code-block:: text
+
+   p(x, y) = C + floor((A * x + B * y) / 1024)
+   r(x, y) = min(max(h(x, y) - p(x, y), 0), 4095)
+
+with A, B and C the signed 16-bit register values. The median m(x, y) is the
+fifth of the nine values r(x + i, y + j), i and j in {-1, 0, 1}, sorted,
+where out-of-image pixels take the value 0. A pixel is foreground when
+m(x, y) > THRESHOLD.
+
+2.2 Distance
+------------
+
+The distance d(x, y) is the chamfer 3-4 distance from (x, y) to the nearest
+background pixel in rows up to y + 9, saturated at 63. It is computed by the
+recurrences below, which need no right-to-left scan. F is the foreground
+mask.
+
+.. code-block:: text
+
+   hd(x, y) = min(63, 3 * min{ |x - x'| : F(x', y) = 0 })
+   T(v)(x)  = min(63, v(x - 1) + 4, v(x) + 3, v(x + 1) + 4)
+   c(y)     = T(min(hd(y + 1), T(min(hd(y + 2), ... T(hd(y + 9))))))
+   d(y)     = min(hd(y), T(d(y - 1)), c(y))
+
+Out-of-image pixels, in rows y < 0 or y >= H and in columns outside
+0 to W - 1, are background, so hd and d are 0 there. hd needs the mask up to
+21 pixels to each side, because a larger distance saturates. The result
+equals the classic two-pass chamfer 3-4 transform in which the backward pass
+sees only the nine rows below each pixel. The reason is that every shortest
+3-4 path is monotone in x and y. A path to a background pixel above the row is
+counted in T(d(y - 1)), one in the row in hd, and one below the row in c(y),
+which tries every monotone descent through rows y + 1 to y + 9. The model
+checks this against a two-pass transform on random masks.
+
+A pixel is a core pixel when d(x, y) > DEPTH. Core pixels are foreground
+pixels, since d is 0 on background.
+
+2.3 Labelling
+-------------
+
+Both labelers process one word per step, left to right, top to bottom. A
+label is a number from 1 to 63. Label 0 means none. Each labeler keeps an
+equivalence table that maps every label in use to its root. The table is kept
+flat, so every entry points directly to a root.
+
+The foreground labeler labels the foreground mask F. The core labeler labels
+the core mask K and then gives a label to every non-core foreground pixel.
+
+For each word, a labeler does the following.
+
+1. The runs of the word are its maximal groups of adjacent mask pixels.
+2. A run touches the labels of its neighbours that are already labelled: the
+   pixel to the left of its first pixel, and the pixels of the row above from
+   one left of its first pixel to one right of its last pixel. In the row
+   above, a neighbour counts only if its stored label is not 0, and for the
+   core labeler only if it was a core pixel, that is, its distance was
+   greater than DEPTH. Every touched label is first mapped to its root.
+3. Runs of the word that touch a common root belong to one group, and so do
+   runs that are linked through a chain of such runs.
+4. A group with roots takes the smallest of them. Every other root of the
+   group retires: its table entry, and every entry that points to it, now
+   points to the group's root.
+5. Groups without roots take new labels, from left to right, each the
+   smallest free label. When no label is free, the group's pixels get label 0
+   and the labeler's overflow flag is raised for the frame.
+6. Every pixel of a run outputs its group's label.
+
+For the core labeler, each non-core foreground pixel of the word then takes
+the label of one neighbour, chosen among the neighbour above, above left,
+above right and left, in that order of priority. Only neighbours whose label
+is not 0 are candidates. The candidate of greatest distance wins, and a tie
+goes to the earlier in that order. Labels of the row above are mapped to
+their roots after the word's merges. The left neighbour is the pixel just
+assigned, or for the first pixel of a word the previous word's last pixel
+with its label mapped through this word's merges. A pixel with no candidate
+keeps label 0.
+
+The label stored for a pixel, and read back as its neighbour in the next
+row, is the label that it outputs.
+
+2.4 Row end and release
+-----------------------
+
+At the end of every row, each labeler looks at the labels in use.
+
+* A root whose group has no pixel in the row just finished is closed. The
+  group's pixels are all the pixels of the row that output the root or a
+  label that retired into it.
+* A label that retired and is not stored for any pixel of the row just
+  finished is released.
+* A closed root is released.
+
+Released labels are free from the next row on. Row H, the empty row below the
+frame, closes every root, so every label is released at the end of a frame.
+Each labeler then starts the next frame with an empty table.
+
+A label is therefore released only when no pixel of the current row carries
+it, which for the core labeler means that its split region has no pixel in
+the row.
+
+2.5 Region statistics and records
+---------------------------------
+
+For every split label, the splitter counts the area, bounding box and parent
+of the pixels that output it, from its allocation to its release. The parent
+is the foreground label of the first such pixel in raster order. The records
+of each row end, and their order, are given in the Dingle-TPS Interface
+document, section 4.
+
+A region that merges keeps one label on the pixels that follow, but the
+pixels before the merge keep their own labels. Each label gives its own
+descriptor, and the merge records tell which labels form one region.
+
+3 Frames
+========
+
+A frame passes through the pipeline in row slots. When row y arrives, the
+front end outputs the median row y - 1, and the band outputs the distance of
+row y - 10. After the last input row, the block inserts ten background rows
+by itself to flush the front end and the band, and the labelers then process
+row H. The next frame's first beat is accepted once those rows have been
+inserted, so the rows of two frames never share the band.
+
+3.1 Throughput
+--------------
+
+A 1,024-pixel row takes 128 cycles of input plus at most 32 cycles of row-end
+work, and the flush adds ten row times of the same length. The worst frame
+interval for 1,024 x 768 is therefore 778 x 160 = 124,480 cycles if every row
+needs the whole row-end window. The row end of this design takes fewer cycles
+than that, and the sustained frame interval is measured by the testbench.
+
+4 Internal streams
+==================
+
+Units pass words on valid and ready handshakes in the pix_clk domain. A word
+moves when valid and ready are both high. Each unit copies the frame
+configuration (frame_cfg_t in tps_pkg) when it takes the first word of a
+frame, and passes its copy on with the frame. The streams are listed below.
+
+==========  ==========================  ==================================================
+Prefix      From, to                    Content of a word
+==========  ==========================  ==================================================
+sl\_        stream_in, front_end        row slot 0 to H + 9, eight heights, outside flag
+mk\_        front_end, distance         mask row 0 to H + 8, eight foreground bits
+px\_        distance, labelers          row 0 to H - 1, mask, d(y) and d(y - 1)
+lb\_        labelers, splitter, output  row 0 to H - 1, split and foreground labels, flags
+rs\_        labelers, splitter          one row-end summary per row 0 to H
+ds\_, ls\_  splitter and labelers, out  output beats
+==========  ==========================  ==================================================
+
+Every word carries its row and word index and the flags row_first, row_last,
+frame_first and frame_last. Rows from H onwards in the sl\_ and mk\_ streams
+are outside the image and carry background.
