@@ -4,8 +4,8 @@
 
 `verilator_config
 
-// The SRAM and cell models are the PDK's own and are not changed here.
-lint_off -file "*/sg13g2_sram/verilog/*"
-lint_off -rule UNUSEDSIGNAL -file "*/sg13g2_sram/verilog/*" -match "*"
-lint_off -rule MULTIDRIVEN  -file "*/sg13g2_sram/verilog/*" -match "*"
-lint_off -rule SPECIFYIGN   -file "*/sg13g2_sram/verilog/*" -match "*"
+// The SRAM and standard-cell models are read as the PDK ships them.
+lint_off -file "*/libs.ref/sg13g2_*/verilog/*"
+lint_off -rule UNUSEDSIGNAL -file "*/libs.ref/sg13g2_*/verilog/*" -match "*"
+lint_off -rule MULTIDRIVEN  -file "*/libs.ref/sg13g2_*/verilog/*" -match "*"
+lint_off -rule SPECIFYIGN   -file "*/libs.ref/sg13g2_*/verilog/*" -match "*"
