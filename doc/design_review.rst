@@ -1,0 +1,178 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan, and their cover
+.. ===========================================================================
+
+===========================
+Dingle-TPS Design Review
+===========================
+
+1 Faults in the plan
+====================
+
+The plan was reviewed against the hand-off sheet before design work. Each
+fault below is named by the case that shows it. The table gives its severity,
+the fix taken into the specification and the test or run that covers it.
+Bench runs are named by their plusarg (test=NAME).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The lane table counted one read and one write port on the 2-port
+       macros, found no room for the barrier delay at 8 lanes and chose 4
+       lanes.
+     - high
+     - 8 lanes. Ports are counted as two read-write ports per 2-port macro.
+       The line buffer uses 9 of its 12 accesses and half its words, which
+       leaves the barrier ring its room.
+     - Line-buffer and band port schedules in the specification. Band
+       assertion that no macro sees two accesses in one cycle, in every run.
+   * - A pixel of the lower parcel above its core, next to a six-row neck,
+       goes to the upper core, because row y + 3's cores are known only when
+       row y + 12 arrives.
+     - high
+     - No fix in the base memory set. The splitter sees cores at and above a
+       pixel's row only, and the limit is stated with its measured share.
+     - test=review (neck case). Model figure assignment_share_pct on the
+       workload. Listed as open in signoff/pending.
+   * - A core that ends at row 296 frees its label at row 297 while its split
+       region goes on to row 300, and a new core takes the label.
+     - high
+     - A label is released only when no pixel of the row carries it, the
+       assigned non-core pixels included.
+     - test=review (recycle case).
+   * - After row 767 the last ten rows wait for the next frame, or take its
+       rows as theirs.
+     - high
+     - The block flushes each frame with ten background rows of its own.
+       The next frame is held off until the flush is done (section 2 below).
+     - test=single, test=b2b, test=workload (frame_cycles and the 1.5 ms
+       latency check).
+   * - An AHB write in the first cycle after HRESETn rises is lost behind a
+       release synchroniser while the master sees OKAY.
+     - high
+     - fab_rst_n is used directly, released in step with fab_clk, with
+       recovery and removal timed against its input delay.
+     - test=reset_fab and test=reset_both (access in the first cycle).
+       Recovery and removal slack in sign-off.
+   * - A fabric reset of L cycles during a stream of frame-buffer writes
+       drops L + 4 beats.
+     - high
+     - The pass-through stages have no reset.
+     - test=reset_fab (every pass-through beat compared).
+   * - A fabric reset just before the pixel side captures the register copy
+       tears a threshold of 0x3A0 into 0x300.
+     - medium
+     - Handshake data registers have no reset. Only request and acknowledge
+       flops are reset, and each side waits for the other's flag to fall.
+     - test=reset_pix, test=reset_fab, test=reset_both (reset in each cycle
+       of a copy).
+   * - scan_en held by case analysis in both modes leaves the scan-enable and
+       reset trees untimed.
+     - medium
+     - In shift only test_mode is held. scan_en and both resets are timed
+       with the scan ports' 8 ns budget.
+     - Shift-mode SDC under sign-off's sdc and constrained checks.
+   * - An outline sized at 57% before scan, trees and hold repair lands at
+       64% routed, and the final revision at 67%.
+     - high
+     - The 57% is measured on the routed base layout.
+     - Utilisation figure of the project's floorplan check on the routed
+       base.
+   * - Macro channels of 40 um failed global route with ten SRAMs on this
+       kit, and this block has fifteen.
+     - medium
+     - Halo of at least 40 um, so 80 um between macros.
+     - Global-route overflow in the run records. Floorplan check on halos.
+   * - Area, box and parent need 66 bits in a 64-bit word, and 32 one-pixel
+       regions in a row need 64 accesses in 16 cycles.
+     - medium
+     - The table holds area and box (60 bits). Parent and the row's partial
+       sums are flip-flops, merged into the table during the next row.
+     - test=regions.
+   * - Separate 32-cycle row-end windows for both labelers make a row 192
+       cycles and the frame 147,456.
+     - medium
+     - One shared row-end window, and a fixed row gap of a few cycles.
+     - test=rowend. test=workload frame_cycles.
+
+2 Changes after the review
+==========================
+
+Two decisions of the specification differ from the plan and had the same
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Frames that share the band in the same row times need two sets of
+       registers and per-row frame tags in every unit. A pause of the input
+       after two rows of the next frame then either blocks the last rows of
+       the previous frame or puts background rows between rows of the next.
+     - medium
+     - The next frame's first beat waits until the previous frame has been
+       flushed. With a row gap of g cycles, a 1,024 x 768 frame takes
+       778 x (128 + g) cycles, which meets 122,880 for g up to 29.
+     - test=workload (frame_cycles against the locked goal). test=single.
+   * - Labels that merge after they were sent leave no trace at the ports,
+       and the retired label is then reused for another parcel.
+     - high
+     - Every merge in either labeler gives a merge record before the retired
+       label can be reused. Every split label gives its own descriptor when
+       it is released.
+     - test=review (dented case), test=rowend.
+
+3 Second review
+===============
+
+A second reading of the plan found the cases below. Each is entered with its
+outcome on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - A dented top gives core runs 1 and 2 that join at row 120 after rows
+       100 to 119 have left with both labels. Label 2 is recycled with no
+       record of the merge, and the parent field has the same fault.
+     - high
+     - Fixed. Merge records of both labelers (types 3 and 4) and a
+       descriptor per split label.
+     - test=review (dented case).
+   * - Rows 200 to 204 of a lower parcel whose core starts at row 205 are
+       taken by the parcel above through the left-neighbour chain.
+     - high
+     - Open. The look-down needs memory that the macro set does not have.
+       The share is measured and listed.
+     - test=review (neck case). signoff/pending.
+   * - A pause of the input after two rows of the next frame blocks the
+       previous frame or corrupts the next.
+     - high
+     - Fixed. Frames do not share the band (section 2).
+     - test=single, test=stalls (gaps on the height stream).
+   * - In the final revision, cores merge through barrier pixels of the row
+       above, because the labeler cannot tell that those pixels were
+       removed from the core mask.
+     - medium
+     - Not built yet. The final revision must read the barrier bits of rows
+       y and y - 1, with ring rows 2k and 2k + 1 in macro k mod 3.
+     - Test plan of the final revision.
+   * - A frame starts between the writes of PLANE_A and PLANE_C, and runs
+       with a plane that was never programmed.
+     - high
+     - Fixed. A write to COMMIT copies the working registers into the
+       committed set, and a frame copies only the committed set.
+     - test=registers, test=b2b.
