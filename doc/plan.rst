@@ -182,11 +182,13 @@ inserted, so the rows of two frames never share the band.
 3.1 Throughput
 --------------
 
-A 1,024-pixel row takes 128 cycles of input plus at most 32 cycles of row-end
-work, and the flush adds ten row times of the same length. The worst frame
-interval for 1,024 x 768 is therefore 778 x 160 = 124,480 cycles if every row
-needs the whole row-end window. The row end of this design takes fewer cycles
-than that, and the sustained frame interval is measured by the testbench.
+A 1,024-pixel row takes 128 cycles of input. Each unit may add a gap of a few
+cycles at the end of a row, and the gaps of the units overlap, so the row
+period is 128 + g cycles, where g is the largest gap. The flush adds ten row
+periods, so a 1,024 x 768 frame takes (768 + 10) x (128 + g) cycles. The
+specification's 122,880 cycles then allows g up to 29, which is within the 32
+cycles of row-end work that the hand-off sheet allows for a row. The
+sustained frame interval is measured by the testbench (figure frame_cycles).
 
 4 Internal streams
 ==================
@@ -210,3 +212,81 @@ ds\_, ls\_  splitter and labelers, out  output beats
 Every word carries its row and word index and the flags row_first, row_last,
 frame_first and frame_last. Rows from H onwards in the sl\_ and mk\_ streams
 are outside the image and carry background.
+
+5 Memory budget
+===============
+
+Every memory holds words of eight pixels, so a 1,024-pixel row is 128 words.
+The 2-port macros have two independent read-write ports, and the 1-port
+macros one. The table gives each memory's accesses per word against what it
+offers.
+
+===============================  =====================================  ===========  =========
+Memory                           Use                                    Needed       Offered
+===============================  =====================================  ===========  =========
+Line buffer, 6 x 2P 256x32       rows y - 1 and y - 2 of r, 96 bits     6 R, 3 W     12
+Band, 5 x 1P 256x48              masks of ten rows, one distance row    2 R, 1 W,    5
+                                                                        1 R, 1 W
+Label memory, 3 x 2P 256x32      row above, 48 bits a labeler           3 R, 3 W     6
+Region table, 1P 64x64           area and box of each split label       2 per label  1
+                                                                        and row
+===============================  =====================================  ===========  =========
+
+The line buffer uses addresses 0 to 127 of each macro and 9 of its 12 port
+accesses. Its upper halves (12,288 bits in each group of three macros) and
+the three free accesses are reserved for the barrier ring of the final
+revision, which needs 12 rows of 1,024 bits. The band and the label memory
+are fully used, so the splitter keeps no row memory of its own. The region
+table takes one read and one write for each label seen in a row, during the
+next row, and one read for each released label. A row with 63 labels needs
+126 accesses against at least 128 cycles. A row that needs more stalls the
+pipeline.
+
+6 Clocks, resets and crossings
+==============================
+
+The block has two clocks, asynchronous to each other, and two modes. The
+periods are given below.
+
+=========  ==================  ===============  ===================================
+Clock      func period         shift period     Domain
+=========  ==================  ===============  ===================================
+pix_clk    6.45 ns (155 MHz)   40 ns (25 MHz)   pixel pipeline, streams
+fab_clk    10.0 ns (100 MHz)   40 ns (25 MHz)   register file, pass-through bus
+=========  ==================  ===============  ===================================
+
+In func, test_mode and scan_en are held at 0. In shift, test_mode is held at
+1, and scan_en and both resets are timed inputs with the scan ports' budget
+of 8 ns. test_mode opens every clock gate through its test input and
+bypasses the pixel reset synchroniser.
+
+fab_rst_n is the AHB bus reset. It is used without a release synchroniser,
+and its recovery and removal are timed against its input delay of 4.5 ns.
+pix_rst_n is asserted asynchronously and released through a two-stage
+synchroniser.
+
+Only two transfers cross between the clocks. Both use a four-phase request
+and acknowledge handshake through two-stage synchronisers. The data of each
+transfer sits in registers without reset, which are loaded before the flag
+that announces them and not changed until the other side has taken them, so
+a reset on one side never changes data that the other side is sampling. The
+crossings are listed below.
+
+======================  =================  =========================================
+Crossing                Direction          Scheme
+======================  =================  =========================================
+register copy           fab_clk to pix     request and acknowledge synchronised,
+                                           data held stable and qualified
+status copy             pix_clk to fab     request and acknowledge synchronised,
+                                           data held stable and qualified
+pix_rst_n               pin to pix_clk     reset synchroniser
+======================  =================  =========================================
+
+7 Test
+======
+
+Every flip-flop becomes a scan flip-flop after the floorplan. The layout flow
+stitches eight chains by placement: chains 0 to 6 on pix_clk and chain 7 on
+fab_clk. No chain crosses a clock domain, and none ends on the first stage of
+a synchroniser. scan_en drives the scan enables through a buffer tree. Clock
+gates are the kit's gate with a test input, which test_mode drives.
