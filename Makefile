@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# Makefile : dingle_tps build from RTL to global route
+# ----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+
+DESIGN_TOP   := dingle_tps
+BUILD        := build
+FLOW_BUILD   := $(BUILD)/flow
+KIT          := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+include tools/tools.mk
+
+# RTL from design.json; STANDIN_RTL names a private netlist source instead
+RTL_FILES    ?= $(if $(STANDIN_RTL),$(STANDIN_RTL),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+
+MACROS       := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SLOW_LIBS    := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+TECH_LEF     := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEFS    := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
+                  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+
+export DESIGN_TOP FLOW_BUILD PLATFORM_DIR THREADS
+export RTL_FILES SLOW_LIBS TECH_LEF CELL_LEFS
+export SYNTH_NETLIST := $(FLOW_BUILD)/synth.v
+export SYNTH_REPORTS := $(FLOW_BUILD)/reports
+export SYNTH_SDC     := constraints/func.sdc
+export DONT_USE_CELLS = $(SYNTH_DONT_USE)
+
+CONSTRAINTS  := constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
+FLOW_COMMON  := flow/setup.tcl flow/dingle_tps/config.tcl $(CONSTRAINTS) $(TOOL_FILES)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# $(call stage,NAME,INPUTS,COMMAND) runs COMMAND only when the content of
+# INPUTS differs from the last successful run, whatever the file dates say.
+define stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	@sum=$$(sha1sum $(2) | sha1sum | cut -c1-40); \
+	if [[ -f $(FLOW_BUILD)/$(1).sha1 && "$$(cat $(FLOW_BUILD)/$(1).sha1)" == "$$sum" ]]; then \
+	    echo "$(1): up to date"; \
+	else \
+	    rm -f $(FLOW_BUILD)/$(1).sha1; \
+	    echo "$(1): running, log in $(FLOW_BUILD)/logs/$(1).log"; \
+	    start=$$(date +%s); \
+	    $(3) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	    echo $$sum > $(FLOW_BUILD)/$(1).sha1; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: all synth floorplan scan pdn place grt cts route finish picture check-floorplan clean-flow
+
+all: grt
+
+synth:
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files (design.json key files, or STANDIN_RTL)" >&2; exit 1; }
+	$(call stage,synth,$(RTL_FILES) $(SYNTH_SDC) constraints/ports.tcl $(TOOL_FILES),$(SYNTH))
+
+floorplan: synth
+	$(call stage,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(PNR) flow/floorplan.tcl)
+
+scan: floorplan
+	$(call stage,scan,$(FLOW_BUILD)/floorplan.odb flow/scan.tcl $(FLOW_COMMON),$(PNR) flow/scan.tcl)
+
+pdn: scan
+	$(call stage,pdn,$(FLOW_BUILD)/scan.odb flow/pdn.tcl $(FLOW_COMMON),$(PNR) flow/pdn.tcl)
+
+place: pdn
+	$(call stage,place,$(FLOW_BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),$(PNR) flow/place.tcl)
+
+grt: place
+	$(call stage,grt,$(FLOW_BUILD)/place.odb flow/grt.tcl $(FLOW_COMMON),$(PNR) flow/grt.tcl)
+
+cts route finish:
+	@echo "$@: not part of the flow yet" >&2; exit 1
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+
+picture: place
+	$(call stage,picture,$(FLOW_BUILD)/place.def flow/picture.tcl,QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl)
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def --chains $(FLOW_BUILD)/scan_chains.txt
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.sha1 $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports

@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : libraries, layers and stage hand-over
+# ----------------------------------------------------------------------------
+
+set build    $::env(FLOW_BUILD)
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(PLATFORM_DIR)
+
+set_thread_count $::env(THREADS)
+
+source flow/dingle_tps/config.tcl
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set tech_lef  $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set macro_lefs {}
+foreach macro $macro_masters {
+    lappend macro_lefs $kit/sg13g2_sram/lef/$macro.lef
+    lappend slow_libs  $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+proc read_libraries {} {
+    global tech_lef cell_lef macro_lefs slow_libs
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs { read_lef $lef }
+    foreach lib $slow_libs { read_liberty $lib }
+}
+
+# ----------------------------------------------------------------------------
+# Wires and layers
+# ----------------------------------------------------------------------------
+
+proc set_wire_values {} {
+    global platform signal_layers clock_layers
+    source $platform/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# ----------------------------------------------------------------------------
+# Stage hand-over
+# ----------------------------------------------------------------------------
+
+proc read_constraints {} {
+    read_sdc constraints/func.sdc
+}
+
+proc load_stage {name} {
+    global build
+    read_libraries
+    read_db $build/$name.odb
+    set_wire_values
+    read_constraints
+    set_dont_use $::dont_use_cells
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    write_def $build/$name.def
+}
+
+# Worst and total negative setup slack of the paths that one clock captures
+proc clock_slacks {clock} {
+    set worst [find_timing_paths -path_delay max -path_group $clock -group_path_count 1]
+    if {![llength $worst]} { return {- -} }
+    set wns [[lindex $worst 0] slack]
+    set tns 0.0
+    foreach path [find_timing_paths -path_delay max -path_group $clock -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+        set tns [expr {$tns + [$path slack]}]
+    }
+    list [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]
+}
+
+proc report_stage {name} {
+    global build
+    set reports $build/reports
+    file mkdir $reports
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/${name}_setup.rpt
+    report_checks -path_delay min -group_path_count 5 > $reports/${name}_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_drv.rpt
+    foreach clock {pix_clk fab_clk} {
+        lassign [clock_slacks $clock] wns tns
+        puts [format "%s %s setup wns %s ns tns %s ns" $name $clock $wns $tns]
+    }
+    report_design_area
+}
