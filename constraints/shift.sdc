@@ -79,6 +79,7 @@ set_max_delay $shift_period -ignore_clock_latency -from [get_clocks fab_clk] -to
 # Hold is meaningless between asynchronous clocks.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks pix_clk]
 
+# Status and acknowledges return the same way, bounded by one period.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks fab_clk]
 # Hold is meaningless between asynchronous clocks.
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks fab_clk]
