@@ -19,8 +19,8 @@ RTL_FILES    ?= $(if $(STANDIN_RTL),$(STANDIN_RTL),$(shell python3 -c 'import js
 MACROS       := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 SLOW_LIBS    := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-TECH_LEF     := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEFS    := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
                   sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 
@@ -90,7 +90,7 @@ cts route finish:
 # ----------------------------------------------------------------------------
 
 picture: place
-	$(call stage,picture,$(FLOW_BUILD)/place.def flow/picture.tcl,QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl)
+	$(call stage,picture,$(FLOW_BUILD)/place.def flow/picture.tcl flow/setup.tcl,QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl)
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def --chains $(FLOW_BUILD)/scan_chains.txt

@@ -2,14 +2,11 @@
 # picture.tcl : picture of the placed block
 # ----------------------------------------------------------------------------
 
-set build $::env(FLOW_BUILD)
-set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source flow/setup.tcl
 
-source flow/dingle_tps/config.tcl
-
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro $macro_masters { read_lef $kit/sg13g2_sram/lef/$macro.lef }
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
 read_def $build/place.def
 
 gui::set_display_controls "Layers/*" visible false

@@ -14,12 +14,20 @@ source flow/dingle_tps/config.tcl
 # Libraries
 # ----------------------------------------------------------------------------
 
-set tech_lef  $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef  $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# LEF views are the platform's, as sign-off reads them; a macro that the
+# platform lacks comes from the kit.
+proc view_lef {name} {
+    set local $::platform/lef/$name.lef
+    if {[file exists $local]} { return $local }
+    return $::kit/sg13g2_sram/lef/$name.lef
+}
+
+set tech_lef  [view_lef sg13g2_tech]
+set cell_lef  [view_lef sg13g2_stdcell]
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set macro_lefs {}
 foreach macro $macro_masters {
-    lappend macro_lefs $kit/sg13g2_sram/lef/$macro.lef
+    lappend macro_lefs [view_lef $macro]
     lappend slow_libs  $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
@@ -86,7 +94,11 @@ proc report_stage {name} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_drv.rpt
     foreach clock {pix_clk fab_clk} {
         lassign [clock_slacks $clock] wns tns
-        puts [format "%s %s setup wns %s ns tns %s ns" $name $clock $wns $tns]
+        if {$wns eq "-"} {
+            puts "$name $clock setup: no path"
+        } else {
+            puts [format "%s %s setup wns %.3f ns tns %.3f ns" $name $clock $wns $tns]
+        }
     }
     report_design_area
 }

@@ -11,10 +11,9 @@ import sys
 from collections import defaultdict
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-CELL_LEFS = [
-    os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
-    os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-]
+PLATFORM = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                       "platforms", "ihp-sg13g2"))
+CELL_LEFS = [os.path.join(PLATFORM, "lef", "sg13g2_tech.lef"), os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")]
 SRAM_LEF_DIR = os.path.join(KIT, "sg13g2_sram", "lef")
 
 # ----------------------------------------------------------------------------
