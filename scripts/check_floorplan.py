@@ -570,7 +570,7 @@ def check_scan(report, layout, netlist, chains_path, settings, config_text):
         report.result("scan balance", spread <= 2 + 0.01 * max(lengths),
                       f"{clock}: lengths {min(lengths)} to {max(lengths)}")
 
-    pattern = settings.get("sync_pattern", "*u_sync*")
+    pattern = settings.get("sync_pattern", "*sync.*")
     order = {}
     for number, chain in chains.items():
         for position, flop in enumerate(chain["flops"]):
@@ -586,11 +586,14 @@ def check_scan(report, layout, netlist, chains_path, settings, config_text):
             source = netlist.source(netlist.net_of.get((flop, "D")))
             if source and source[0] in members and source[2] % 2 == 0:
                 continue
+            followers = [inst for inst, pin in netlist.sinks(netlist.net_of.get((flop, "Q")))
+                         if pin == "D" and inst in members]
+            if not followers:
+                continue
             first_stages += 1
             if flop not in order:
                 continue
             number, position, length = order[flop]
-            followers = [inst for inst, pin in netlist.sinks(netlist.net_of.get((flop, "Q"))) if pin == "D"]
             if position == length - 1:
                 bad_ends.append(f"chain {number} ends on {flop}")
             elif chains[number]["flops"][position + 1] not in followers:

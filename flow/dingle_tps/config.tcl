@@ -125,5 +125,5 @@ set scan_chains {
     pix_clk {0 1 2 3 4 5 6}
     fab_clk {7}
 }
-set sync_pattern     *u_sync*
+set sync_pattern     *sync.*
 set scan_port_buffer sg13g2_buf_2
