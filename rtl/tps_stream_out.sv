@@ -8,6 +8,7 @@ module tps_stream_out #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // stream in
   input  logic             in_valid,
@@ -76,11 +77,23 @@ module tps_stream_out #(
     end
   end
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      store[write_index] <= in_data;
+  // storage, one gated clock an entry
+  for (genvar entry = 0; entry < STORE; entry++) begin : g_entry
+    logic             write_clk;
+    logic [WIDTH-1:0] data;
+
+    tps_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_index == INDEX_BITS'(entry))),
+      .test_enable (test_mode),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      data <= in_data;
     end
+
+    assign store[entry] = data;
   end
 
   // output register

@@ -26,6 +26,7 @@ module stream_out_bench #(
   ) dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (1'b0),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
     .in_data   (in_data),
