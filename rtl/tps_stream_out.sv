@@ -25,8 +25,9 @@ module tps_stream_out #(
   localparam int STORE      = DEPTH - 1;
   localparam int INDEX_BITS = (STORE > 1) ? $clog2(STORE) : 1;
   localparam int COUNT_BITS = $clog2(STORE + 1);
+  localparam int SLOTS      = 2 ** INDEX_BITS;
 
-  logic [WIDTH-1:0]      store [STORE];
+  logic [WIDTH-1:0]      store [SLOTS];
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
   logic [COUNT_BITS-1:0] count;
@@ -94,6 +95,12 @@ module tps_stream_out #(
     end
 
     assign store[entry] = data;
+  end
+
+  // The read index never reaches the slots above STORE. They read as zero so
+  // that the read multiplexer is fully defined.
+  for (genvar entry = STORE; entry < SLOTS; entry++) begin : g_unused
+    assign store[entry] = '0;
   end
 
   // output register
