@@ -4,6 +4,9 @@
 
 module tb_tps_ahb_regs;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import tps_pkg::*;
 
   localparam int CYCLES = 200000;

@@ -4,6 +4,9 @@
 
 module tb_tps_cfg_cdc;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import tps_pkg::*;
 
   localparam realtime PIX_PERIOD = 6.45;

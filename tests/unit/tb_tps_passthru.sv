@@ -4,6 +4,9 @@
 
 module tb_tps_passthru;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int CYCLES = 20000;
 
   logic         clk = 0;

@@ -4,6 +4,9 @@
 
 module tb_tps_status_cdc;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam realtime PIX_PERIOD = 6.45;
   localparam realtime FAB_PERIOD = 10.0;
   localparam int      FRAMES     = 20000;

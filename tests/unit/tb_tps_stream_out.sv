@@ -12,6 +12,9 @@ module stream_out_bench #(
   output int   errors
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   logic             rst_n;
   logic             in_valid;
   logic             in_ready;
@@ -177,6 +180,9 @@ module stream_out_bench #(
 endmodule
 
 module tb_tps_stream_out;
+
+  timeunit 1ns;
+  timeprecision 1ps;
 
   logic clk = 0;
   logic label_done;
