@@ -205,8 +205,10 @@ fills.
 
 The AHB-Lite slave has zero wait states. HREADYOUT is always high and HRESP is
 always OKAY. Every register is 32 bits wide at a word address. Byte and
-halfword writes update only the addressed byte lanes. Unmapped addresses read
-as zero and ignore writes. The map is given below.
+halfword writes update only the addressed byte lanes, and wider transfers
+write all four. A write to COMMIT or a clearing write to STATUS acts only when
+it includes byte lane 0. Unmapped addresses read as zero and ignore writes.
+HRDATA holds its last value outside read data phases. The map is given below.
 
 =======  ============  ======  ==========  =============================================
 Offset   Name          Access  Reset       Fields
@@ -273,8 +275,10 @@ release.
 7.1 Minimum length
 ------------------
 
-pix_rst_n must stay low for at least 4 pix_clk cycles, and fab_rst_n for at
-least 4 fab_clk cycles. Neither needs the other clock to run.
+pix_rst_n must stay low for at least 4 pix_clk cycles and 3 fab_clk cycles.
+The second bound lets the fabric side see the pixel side's copy request fall
+before the pixel side can ask again. fab_rst_n must stay low for at least 4
+fab_clk cycles, and does not need pix_clk to run.
 
 7.2 Reset of one domain
 -----------------------
