@@ -171,11 +171,20 @@ proc ports_like {patterns} {
     return $names
 }
 
-proc spread_pins {names edge first last layer} {
-    set count [llength $names]
-    set step  [expr {($last - $first) / max(1, $count)}]
-    set position [expr {$first + $step / 2}]
+# Pins spread evenly over spans {{first last} ..} of one edge
+proc spread_pins {names edge spans layer} {
+    set length 0.0
+    foreach span $spans { set length [expr {$length + [lindex $span 1] - [lindex $span 0]}] }
+    set step [expr {$length / max(1, [llength $names])}]
+    set along [expr {$step / 2}]
     foreach name $names {
+        set offset $along
+        foreach span $spans {
+            lassign $span first last
+            if {$offset <= $last - $first} break
+            set offset [expr {$offset - ($last - $first)}]
+        }
+        set position [expr {$first + $offset}]
         switch $edge {
             west  { set location [list 0 $position] }
             east  { set location [list $::die_width $position] }
@@ -183,19 +192,44 @@ proc spread_pins {names edge first last layer} {
             north { set location [list $position $::die_height] }
         }
         place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
-        set position [expr {$position + $step}]
+        set along [expr {$along + $step}]
     }
 }
 
-spread_pins [ports_like $west_ports] west 50 [expr {$die_height - 50}] $pin_layer_hor
-spread_pins [ports_like $east_ports] east 50 [expr {$die_height - 50}] $pin_layer_hor
+# Stretches of a side edge that face logic rather than a macro and its halo.
+# Pins in front of a macro would have to run along the edge to reach logic.
+proc open_spans {edge} {
+    global block dbu core_lx core_ux core_ly core_uy macro_halo
+    set blocked {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set gap [expr {$edge eq "west" ? [$box xMin] / double($dbu) - $core_lx
+                                        : $core_ux - [$box xMax] / double($dbu)}]
+        if {$gap > 2 * $macro_halo} continue
+        lappend blocked [list [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+                              [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+    }
+    set spans {}
+    set from $core_ly
+    foreach span [lsort -real -index 0 $blocked] {
+        lassign $span low high
+        if {$low - $from > 30.0} { lappend spans [list $from $low] }
+        set from [expr {max($from, $high)}]
+    }
+    if {$core_uy - $from > 30.0} { lappend spans [list $from $core_uy] }
+    return $spans
+}
+
+spread_pins [ports_like $west_ports] west [open_spans west] $pin_layer_hor
+spread_pins [ports_like $east_ports] east [open_spans east] $pin_layer_hor
 
 set names [ports_like $south_ahb_ports]
-spread_pins $names south $south_ahb_start \
-    [expr {$south_ahb_start + $pin_pitch * [llength $names]}] $pin_layer_ver
+spread_pins $names south [list [list $south_ahb_start \
+    [expr {$south_ahb_start + $pin_pitch * [llength $names]}]]] $pin_layer_ver
 set names [ports_like $south_scan_ports]
-spread_pins $names south $south_scan_start \
-    [expr {$south_scan_start + $pin_pitch * [llength $names]}] $pin_layer_ver
+spread_pins $names south [list [list $south_scan_start \
+    [expr {$south_scan_start + $pin_pitch * [llength $names]}]]] $pin_layer_ver
 
 # Pass-through bus: bit k leaves the south edge at the x where it enters the
 # north edge, alternating layers so that neighbours on one layer keep a track

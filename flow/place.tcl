@@ -12,14 +12,14 @@ set place_density 0.60
 # First placement
 # ----------------------------------------------------------------------------
 
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven -routability_driven
 
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
 stitch_scan_chains $build/scan_chains.txt
-global_placement -density $place_density -timing_driven -incremental
+global_placement -density $place_density -timing_driven -routability_driven -incremental
 
 # ----------------------------------------------------------------------------
 # Port buffers and design repair
@@ -52,6 +52,14 @@ foreach region [[ord::get_db_block] getRegions] {
     }
 }
 
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
 check_placement -verbose

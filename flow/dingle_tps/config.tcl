@@ -61,7 +61,7 @@ set macro_columns {
 set west_south_strip 150.0
 
 # Macro-free corridor between the line buffer and the distance band
-set corridor_width 320.0
+set corridor_width 420.0
 
 # ----------------------------------------------------------------------------
 # Pass-through bus
