@@ -1,0 +1,61 @@
+// ---------------------------------------------------------------------------
+// tps_labeler_assign.sv : split labels of non-core foreground pixels
+// ---------------------------------------------------------------------------
+
+module tps_labeler_assign (
+  input  logic [7:0]      fg,
+  input  logic [7:0]      core,
+  input  logic [7:0][5:0] core_label,
+  input  logic [9:0][5:0] up_label,
+  input  logic [9:0][5:0] up_dist,
+  input  logic [7:0][5:0] distance,
+  input  logic [5:0]      left_label,
+  input  logic [5:0]      left_dist,
+  output logic [7:0][5:0] label
+);
+
+  // best of the row above
+  logic [7:0][5:0] above_label;
+  logic [7:0][5:0] above_dist;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic [5:0] best_label;
+      logic [5:0] best_dist;
+      best_label = up_label[i + 1];
+      best_dist  = up_dist[i + 1];
+      if (up_label[i] != 0 && (best_label == 0 || up_dist[i] > best_dist)) begin
+        best_label = up_label[i];
+        best_dist  = up_dist[i];
+      end
+      if (up_label[i + 2] != 0 && (best_label == 0 || up_dist[i + 2] > best_dist)) begin
+        best_label = up_label[i + 2];
+        best_dist  = up_dist[i + 2];
+      end
+      above_label[i] = best_label;
+      above_dist[i]  = best_dist;
+    end
+  end
+
+  // left-neighbour chain
+  always_comb begin
+    logic [5:0] previous_label;
+    logic [5:0] previous_dist;
+    previous_label = left_label;
+    previous_dist  = left_dist;
+    for (int i = 0; i < 8; i++) begin
+      if (core[i]) begin
+        label[i] = core_label[i];
+      end else if (!fg[i]) begin
+        label[i] = '0;
+      end else if (previous_label != 0 && (above_label[i] == 0 || previous_dist > above_dist[i])) begin
+        label[i] = previous_label;
+      end else begin
+        label[i] = above_label[i];
+      end
+      previous_label = label[i];
+      previous_dist  = distance[i];
+    end
+  end
+
+endmodule
