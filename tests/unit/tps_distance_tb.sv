@@ -2,9 +2,10 @@
 // tps_distance_tb.sv : self-checking testbench of tps_distance
 // ---------------------------------------------------------------------------
 
-`timescale 1ns / 1ps
-
 module tps_distance_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
 
   `include "counts.svh"
 
@@ -106,7 +107,7 @@ module tps_distance_tb;
   end
 
   always @(posedge clk) begin
-    if (waiting && (!px_valid || seen() != last_seen)) begin
+    if (waiting && (px_valid !== 1'b1 || seen() !== last_seen)) begin
       $error("output word changed while held");
       errors++;
     end
@@ -115,7 +116,7 @@ module tps_distance_tb;
     if (px_valid && px_ready) begin
       logic [135:0] want;
       want = expected[received];
-      if (seen() != want[125:0]) begin
+      if (seen() !== want[125:0]) begin
         errors++;
         if (errors <= 10) begin
           $error("word %0d: got row %0d word %0d flags %b fg %h dist %h up %h, want row %0d word %0d flags %b fg %h dist %h up %h",
@@ -126,7 +127,7 @@ module tps_distance_tb;
                  want[95:48], want[47:0]);
         end
       end
-      if (px_cfg != configs[want[133:126]]) begin
+      if (px_cfg !== configs[want[133:126]]) begin
         errors++;
         $error("word %0d: frame configuration differs", received);
       end
