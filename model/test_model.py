@@ -1,0 +1,332 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# test_model.py : hand-worked and random checks of the model
+# ---------------------------------------------------------------------------
+
+import os
+import random
+import sys
+import traceback
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import tps_model as model  # noqa: E402
+
+
+def config(**fields):
+    registers = {addr: reset for addr, (reset, _) in model.WORKING.items()}
+    names = {"size": model.ADDR_FRAME_SIZE, "a": model.ADDR_PLANE_A,
+             "b": model.ADDR_PLANE_B, "c": model.ADDR_PLANE_C,
+             "threshold": model.ADDR_THRESHOLD, "depth": model.ADDR_DEPTH}
+    for name, value in fields.items():
+        registers[names[name]] = value & 0xFFFFFFFF
+    return model.FrameConfig(registers)
+
+
+def mask_from(lines):
+    return np.array([[char == "#" for char in line] for line in lines])
+
+
+def all_core(mask):
+    """Distance that makes every foreground pixel a core pixel at DEPTH 0."""
+    return mask.astype(np.int64) * 3
+
+
+def labels_of(label_bytes):
+    return (label_bytes & 0x3F).tolist()
+
+
+def fg_merge(retired, surviving, row):
+    return model.merge_record(model.TYPE_FG_MERGE, retired, surviving, row)
+
+
+def split_merge(retired, surviving, row):
+    return model.merge_record(model.TYPE_SPLIT_MERGE, retired, surviving, row)
+
+
+def descriptor(label, parent, area, x_min, x_max, y_min, y_max):
+    return model.descriptor_records(label, [area, x_min, x_max, y_min, y_max, parent])
+
+
+# ---------------------------------------------------------------------------
+# Front end
+# ---------------------------------------------------------------------------
+
+def test_beat_lanes():
+    tdata = sum(((0xF000 * (lane % 2)) | (0x100 * lane + 7)) << (16 * lane)
+                for lane in range(model.LANES))
+    assert model.beat_heights(tdata) == [0x100 * lane + 7 for lane in range(model.LANES)]
+
+
+def test_median_window():
+    relative = np.zeros((5, 5), dtype=np.int64)
+    relative[1:4, 1:4] = [[90, 10, 70], [30, 50, 20], [80, 60, 40]]
+    median = model.median3x3(relative)
+    assert median[2, 2] == 50, median[2, 2]
+
+    # out-of-image pixels count as 0
+    block = np.full((3, 3), 9, dtype=np.int64)
+    median = model.median3x3(block)
+    assert median.tolist() == [[0, 9, 0], [9, 9, 9], [0, 9, 0]], median.tolist()
+
+
+def test_plane_floor_negative_slopes():
+    cfg = config(a=-3, b=-1025, c=10)
+    heights = np.full((2, 2), 20, dtype=np.int64)
+    relative = model.belt_relative(heights, cfg)
+
+    # p = 10 + floor((-3x - 1025y) / 1024)
+    assert relative.tolist() == [[10, 11], [12, 12]], relative.tolist()
+
+    cfg = config(a=0xFFFF, c=0xFF9C)
+    heights = np.array([[0, 4095]], dtype=np.int64)
+    relative = model.belt_relative(heights, cfg)
+    assert relative.tolist() == [[100, 4095]], relative.tolist()
+
+
+def test_register_limits():
+    assert (config(size=0x00010003).width, config(size=0x00010003).height) == (16, 1)
+    assert (config(size=0x07FF07FF).width, config(size=0x07FF07FF).height) == (1024, 1023)
+    assert (config(size=0x00000000).width, config(size=0x00000000).height) == (16, 1)
+    assert config(size=0x0030004F).width == 72
+    assert config(threshold=0xFFFFF123, depth=0x7F).threshold == 0x123
+    assert config(depth=0x7F).depth == 0x3F
+
+
+# ---------------------------------------------------------------------------
+# Distance
+# ---------------------------------------------------------------------------
+
+def test_hd_small_rows():
+    row = np.array([c == "#" for c in "###.####"])
+    assert model.row_hd(row).tolist() == [3, 6, 3, 0, 3, 6, 6, 3]
+
+    wide = np.ones(48, dtype=bool)
+    hd = model.row_hd(wide)
+    assert hd[19] == 60 and hd[20] == 63 and hd[23] == 63 and hd[47] == 3, hd.tolist()
+
+
+def test_distance_tiny_mask():
+    mask = np.ones((3, 8), dtype=bool)
+    dist = model.distance(mask)
+    assert dist.tolist() == [[3] * 8,
+                             [3, 6, 6, 6, 6, 6, 6, 3],
+                             [3] * 8], dist.tolist()
+
+    # a hole one row down pulls its neighbours to 3 and 4
+    mask = np.ones((4, 8), dtype=bool)
+    mask[2, 4] = False
+    dist = model.distance(mask)
+    assert dist[1].tolist() == [3, 6, 6, 4, 3, 4, 6, 3], dist[1].tolist()
+    assert dist[2].tolist() == [3, 6, 6, 3, 0, 3, 6, 3], dist[2].tolist()
+
+
+def chamfer_band(mask):
+    """Two-pass chamfer 3-4 transform, the backward pass over nine rows below."""
+    rows, columns = mask.shape
+    big = 10 ** 6
+    grid = np.zeros((rows + 1 + model.BAND_ROWS, columns + 2), dtype=bool)
+    grid[1:rows + 1, 1:columns + 1] = mask
+
+    forward = np.where(grid, big, 0)
+    for r in range(1, grid.shape[0]):
+        for c in range(1, columns + 1):
+            if grid[r, c]:
+                forward[r, c] = min(forward[r, c - 1] + 3, forward[r - 1, c - 1] + 4,
+                                    forward[r - 1, c] + 3, forward[r - 1, c + 1] + 4)
+
+    result = np.zeros((rows, columns), dtype=np.int64)
+    for y in range(rows):
+        top = y + 1
+        band = forward[top:top + model.BAND_ROWS + 1].copy()
+        for r in range(band.shape[0] - 1, -1, -1):
+            for c in range(columns, 0, -1):
+                best = min(band[r, c], band[r, c + 1] + 3)
+                if r + 1 < band.shape[0]:
+                    best = min(best, band[r + 1, c - 1] + 4, band[r + 1, c] + 3,
+                               band[r + 1, c + 1] + 4)
+                band[r, c] = best
+        result[y] = np.minimum(band[0, 1:columns + 1], model.DIST_MAX)
+    return result
+
+
+def random_mask(rng, rows, columns):
+    if rng.random() < 0.5:
+        density = rng.uniform(0.5, 0.98)
+        return np.array([[rng.random() < density for _ in range(columns)]
+                         for _ in range(rows)])
+    mask = np.zeros((rows, columns), dtype=bool)
+    for _ in range(rng.randint(1, 6)):
+        y0, x0 = rng.randrange(rows), rng.randrange(columns)
+        mask[y0:y0 + rng.randint(1, rows), x0:x0 + rng.randint(1, columns)] = True
+    for _ in range(rng.randint(0, 8)):
+        mask[rng.randrange(rows), rng.randrange(columns)] = False
+    return mask
+
+
+def test_distance_matches_two_pass():
+    rng = random.Random(7)
+    masks = []
+    for _ in range(200):
+        masks.append(random_mask(rng, rng.randint(1, 30), rng.randint(1, 40)))
+
+    # large solid masks with a few holes reach the saturation
+    for _ in range(10):
+        mask = np.ones((rng.randint(32, 40), rng.randint(48, 100)), dtype=bool)
+        for _ in range(rng.randint(0, 3)):
+            mask[rng.randrange(mask.shape[0]), rng.randrange(mask.shape[1])] = False
+        masks.append(mask)
+
+    saturated = 0
+    for mask in masks:
+        dist = model.distance(mask)
+        expected = chamfer_band(mask)
+        assert np.array_equal(dist, expected), (
+            "mask %dx%d differs at %s" % (mask.shape[1], mask.shape[0],
+                                          np.argwhere(dist != expected)[0].tolist()))
+        saturated += int((dist == model.DIST_MAX).any())
+    assert saturated > 0, "no mask reached the saturation"
+
+
+# ---------------------------------------------------------------------------
+# Labelling and records
+# ---------------------------------------------------------------------------
+
+def test_dented_merge_and_late_release():
+    mask = mask_from(["............##..",
+                      "..##........##..",
+                      "..############..",
+                      "..############.."])
+    label_bytes, records, fg_over, split_over = model.label_frame(
+        mask, all_core(mask), 0)
+
+    assert labels_of(label_bytes)[1][2:4] == [2, 2]
+    assert labels_of(label_bytes)[2] == [0, 0] + [2] * 6 + [1] * 6 + [0, 0]
+    assert labels_of(label_bytes)[3] == [0, 0] + [1] * 12 + [0, 0]
+
+    # label 2 retires at row 2 and is released one row later
+    expected = [fg_merge(2, 1, 2), split_merge(2, 1, 2)]
+    expected += descriptor(2, 2, 8, 2, 7, 1, 2)
+    expected += [model.region_end_record(1, 4)]
+    expected += descriptor(1, 1, 22, 2, 13, 0, 3)
+    assert records == expected, [hex(r) for r in records]
+    assert not fg_over and not split_over
+
+
+def test_overflow_at_64_regions():
+    mask = np.zeros((3, 128), dtype=bool)
+    mask[0, 0::2] = True
+    mask[2, 126] = True
+    label_bytes, records, fg_over, split_over = model.label_frame(
+        mask, all_core(mask), 0)
+    labels = labels_of(label_bytes)
+    assert labels[0][0:126:2] == list(range(1, 64)), labels[0]
+    assert labels[0][126] == 0
+    assert fg_over and split_over
+
+    # every label is released on the empty row
+    assert labels[2][126] == 1, labels[2]
+
+    mask[0, 126] = False
+    _, _, fg_over, split_over = model.label_frame(mask, all_core(mask), 0)
+    assert not fg_over and not split_over
+
+
+def test_record_order():
+    mask = mask_from(["##..##....##..##....##..",
+                      "######....######........"])
+    _, records, _, _ = model.label_frame(mask, all_core(mask), 0)
+
+    expected = [fg_merge(2, 1, 1), fg_merge(4, 3, 1),
+                model.region_end_record(5, 1),
+                split_merge(2, 1, 1), split_merge(4, 3, 1)]
+    expected += descriptor(2, 2, 2, 4, 5, 0, 0)
+    expected += descriptor(4, 4, 2, 14, 15, 0, 0)
+    expected += descriptor(5, 5, 2, 20, 21, 0, 0)
+    expected += [model.region_end_record(1, 2), model.region_end_record(3, 2)]
+    expected += descriptor(1, 1, 8, 0, 5, 0, 1)
+    expected += descriptor(3, 3, 8, 10, 15, 0, 1)
+    assert records == expected, [hex(r) for r in records]
+
+
+def test_noncore_assignment():
+    # depth 3 keeps the pixels of distance 3 out of the core
+    mask = np.ones((3, 8), dtype=bool)
+    dist = np.array([[4, 4, 3, 3, 3, 3, 3, 3],
+                     [3, 3, 3, 3, 3, 3, 5, 5],
+                     [3, 3, 3, 3, 3, 3, 3, 3]])
+    label_bytes, _, _, _ = model.label_frame(mask, dist, 3)
+    labels = labels_of(label_bytes)
+
+    # row 0 fills from the left, row 1 prefers the deeper of its neighbours
+    assert labels[0] == [1] * 8, labels[0]
+    assert labels[1] == [1] * 6 + [2, 2], labels[1]
+    assert labels[2] == [1] * 5 + [2, 2, 2], labels[2]
+
+
+def test_assignment_tie_and_parent():
+    mask = np.ones((3, 16), dtype=bool)
+    dist = np.full((3, 16), 3)
+    dist[0, 0] = dist[0, 11] = 6
+    label_bytes, records, _, _ = model.label_frame(mask, dist, 5)
+    labels = labels_of(label_bytes)
+    assert labels[0] == [1] * 11 + [2] * 5, labels[0]
+    assert labels[1] == [1] * 10 + [2] * 6, labels[1]
+
+    # x = 10 of row 2 ties between up (2) and left (1), and up wins
+    assert labels[2] == [1] * 10 + [2] * 6, labels[2]
+
+    # label 2 starts on a pixel of foreground region 1
+    expected = [model.region_end_record(1, 3)]
+    expected += descriptor(1, 1, 31, 0, 10, 0, 2)
+    expected += descriptor(2, 1, 17, 10, 15, 0, 2)
+    assert records == expected, [hex(r) for r in records]
+
+
+def test_assignment_left_across_merge():
+    mask = mask_from([".............#..",
+                      "......#####..#..",
+                      ".......##.####.."])
+    dist = mask.astype(np.int64) * 4
+    dist[2, 7] = 9
+    dist[2, 8] = 3
+    label_bytes, _, _, _ = model.label_frame(mask, dist, 3)
+    labels = labels_of(label_bytes)
+    assert labels[1] == [0] * 6 + [2] * 5 + [0, 0, 1, 0, 0], labels[1]
+
+    # label 2 retires in word 1, so the left neighbour of x = 8 reads 1
+    assert labels[2] == [0] * 7 + [2, 1, 0, 1, 1, 1, 1, 0, 0], labels[2]
+
+
+def test_framing_flags():
+    cfg_entries = [(0, model.ADDR_FRAME_SIZE, (2 << 16) | 16)]
+    clean = [(1, 0, 0), (0, 1, 0), (0, 0, 0), (0, 1, 0)]
+    junk = [(0, 0, 0), (0, 1, 0)]
+    bad_tlast = [(1, 1, 0), (0, 1, 0), (0, 0, 0), (0, 1, 0)]
+    extra_tuser = [(1, 0, 0), (0, 1, 0), (1, 0, 0), (0, 1, 0)]
+    frames = model.split_frames(junk + clean + clean + bad_tlast + extra_tuser
+                                + clean, cfg_entries)
+    assert [frame.framing_error for frame in frames] == [
+        True, False, True, True, False]
+
+
+TESTS = [value for name, value in list(globals().items()) if name.startswith("test_")]
+
+
+def main():
+    failed = 0
+    for test in TESTS:
+        try:
+            test()
+            print("PASS %s" % test.__name__)
+        except Exception:
+            failed += 1
+            print("FAIL %s" % test.__name__)
+            traceback.print_exc(limit=2)
+    print("%d of %d tests failed" % (failed, len(TESTS)))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
