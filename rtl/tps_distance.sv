@@ -202,20 +202,23 @@ module tps_distance (
     return value;
   endfunction
 
-  // one chamfer step, bounded by hd (never above 63)
-  function automatic logic [5:0] chamfer(input logic [5:0] left, input logic [5:0] centre,
-                                      input logic [5:0] right, input logic [5:0] bound);
-    logic [6:0] side;
-    logic [6:0] middle;
-    logic [6:0] best;
-    side   = 7'(left < right ? left : right) + 7'd4;
-    middle = 7'(centre) + 7'd3;
-    best   = side < middle ? side : middle;
-    return best < 7'(bound) ? best[5:0] : bound;
-  endfunction
-
   function automatic logic [5:0] lesser(input logic [5:0] a, input logic [5:0] b);
     return a < b ? a : b;
+  endfunction
+
+  // One chamfer step over the lesser of two rows, bounded by hd (never above
+  // 63). The bound is taken beside the side neighbours, not after them, to keep
+  // three compares on the longest path of the last stage.
+  function automatic logic [5:0] chamfer(input logic [5:0] left_a, input logic [5:0] left_b,
+                                         input logic [5:0] centre_a, input logic [5:0] centre_b,
+                                         input logic [5:0] right_a, input logic [5:0] right_b,
+                                         input logic [5:0] bound);
+    logic [6:0] side;
+    logic [6:0] middle;
+    side   = 7'(lesser(lesser(left_a, right_a), lesser(left_b, right_b))) + 7'd4;
+    middle = 7'(lesser(centre_a, centre_b)) + 7'd3;
+    middle = middle < 7'(bound) ? middle : 7'(bound);
+    return side < middle ? side[5:0] : middle[5:0];
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -672,24 +675,25 @@ module tps_distance (
 
   for (genvar j = 1; j < ROWS; j++) begin : g_stage
     logic [9:0][5:0] spread;
+    logic [9:0][5:0] other;
     logic [7:0][5:0] result;
 
     if (j == 1) begin : g_first
       assign spread = across_top;
-    end else if (j == ROWS - 1) begin : g_last
-      logic [9:0][5:0] below;
-      logic [9:0][5:0] above;
-      assign below = {chain[j-1], chain_tail[j-1]};
-      assign above = {above_word[5:0], above_prev, above_prev_last};
-      for (genvar i = 0; i < 10; i++) begin : g_lane
-        assign spread[i] = lesser(below[i], above[i]);
-      end
-    end else begin : g_middle
+    end else begin : g_later
       assign spread = {chain[j-1], chain_tail[j-1]};
     end
 
+    // T(min(a, b)) equals min(T(a), T(b)), so d(y-1) joins the last stage
+    if (j == ROWS - 1) begin : g_last
+      assign other = {above_word[5:0], above_prev, above_prev_last};
+    end else begin : g_alone
+      assign other = spread;
+    end
+
     for (genvar i = 0; i < 8; i++) begin : g_step
-      assign result[i] = chamfer(spread[i], spread[i+1], spread[i+2], across_row[j][i]);
+      assign result[i] = chamfer(spread[i], other[i], spread[i+1], other[i+1],
+                                 spread[i+2], other[i+2], across_row[j][i]);
     end
 
     always_ff @(posedge clk) begin
