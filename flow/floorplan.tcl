@@ -31,8 +31,9 @@ initialize_floorplan -site $site_name \
     -core_area [list $core_lx $core_ly $core_ux $core_uy]
 
 # Tracks on the cells' own grid
-foreach layer {Metal1 Metal3 Metal5} { make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0 -y_offset 0 }
-foreach layer {Metal2 Metal4}        { make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0 -y_offset 0 }
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0 -y_offset 0
+}
 make_tracks TopMetal1 -x_pitch 2.28 -y_pitch 2.28 -x_offset 1.46 -y_offset 1.46
 make_tracks TopMetal2 -x_pitch 4.0  -y_pitch 4.0  -x_offset 2.0  -y_offset 2.0
 
@@ -50,10 +51,9 @@ foreach {group master_pattern inst_pattern} $macro_groups {
         if {![[$inst getMaster] isBlock]} continue
         if {![string match $master_pattern [[$inst getMaster] getName]]} continue
         if {![string match $inst_pattern [$inst getName]]} continue
+        set number 0
         regexp {_(\d+)\.u_macro$} [$inst getName] -> number
-        if {![info exists number]} { set number 0 }
         lappend found [list $number $inst]
-        unset number
     }
     if {![llength $found]} { error "no macro matches $group ($master_pattern, $inst_pattern)" }
     set macros($group) [lmap item [lsort -integer -index 0 $found] { lindex $item 1 }]

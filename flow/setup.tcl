@@ -70,6 +70,7 @@ proc save_stage {name} {
     global build
     write_db $build/$name.odb
     write_def $build/$name.def
+    write_verilog $build/$name.v
 }
 
 # Worst and total negative setup slack of the paths that one clock captures
