@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// tps_front_end.sv : belt plane, 3x3 median and threshold
+// tps_front_end.sv : belt plane, threshold and 3x3 median vote
 // ---------------------------------------------------------------------------
 
 module tps_front_end (
@@ -41,12 +41,6 @@ module tps_front_end (
   localparam int DEPTH = 10;
 
   typedef struct packed {
-    logic [11:0] low;
-    logic [11:0] middle;
-    logic [11:0] high;
-  } column_t;
-
-  typedef struct packed {
     logic [10:0] row;
     logic [6:0]  word;
     logic        row_first;
@@ -59,36 +53,6 @@ module tps_front_end (
     tag_t       tag;
     logic [7:0] mask;
   } mask_word_t;
-
-  // ==========================================================================
-  // Compare-exchange helpers
-  // ==========================================================================
-
-  function automatic logic [11:0] maximum(input logic [11:0] a, input logic [11:0] b);
-    return (a > b) ? a : b;
-  endfunction
-
-  function automatic logic [11:0] minimum(input logic [11:0] a, input logic [11:0] b);
-    return (a > b) ? b : a;
-  endfunction
-
-  function automatic logic [11:0] median3(input logic [11:0] a, input logic [11:0] b,
-                                          input logic [11:0] c);
-    return maximum(minimum(a, b), minimum(maximum(a, b), c));
-  endfunction
-
-  function automatic column_t sort3(input logic [11:0] a, input logic [11:0] b,
-                                    input logic [11:0] c);
-    logic [11:0] low_ab;
-    logic [11:0] high_ab;
-    column_t     column;
-    low_ab        = minimum(a, b);
-    high_ab       = maximum(a, b);
-    column.low    = minimum(low_ab, c);
-    column.high   = maximum(high_ab, c);
-    column.middle = maximum(low_ab, minimum(high_ab, c));
-    return column;
-  endfunction
 
   // ==========================================================================
   // Slot input and credits
@@ -127,9 +91,11 @@ module tps_front_end (
   // Frame copy
   // ==========================================================================
 
-  // The next frame's first slot is taken only while fewer than DEPTH words
-  // are in flight. A frame ends with at least 18 mask words of outside rows,
-  // so by then its threshold and mk_cfg have been used for the last time.
+  // A slot's heights are compared with the threshold two and three cycles
+  // after the slot is taken, and the copy changes one cycle after the next
+  // frame's first slot is taken. Only the last two slots of the previous frame
+  // can therefore meet the new copy. They are flush slots, whose heights and
+  // stored rows are all 0, and 0 exceeds no threshold.
   tps_pkg::frame_cfg_t frame_cfg;
 
   always_ff @(posedge clk) begin
@@ -406,10 +372,10 @@ module tps_front_end (
   end
 
   // three rows of the word
-  logic        rows_valid;
-  logic        rows_slot_one;
-  logic [95:0] rows_height;
-  tag_t        rows_tag;
+  logic       rows_valid;
+  logic       rows_slot_one;
+  logic [7:0] rows_over;
+  tag_t       rows_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -421,8 +387,10 @@ module tps_front_end (
 
   always_ff @(posedge clk) begin
     if (relative_valid) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        rows_over[lane] <= relative_height[12*lane +: 12] > frame_cfg.threshold;
+      end
       rows_slot_one        <= relative_row == 11'd1;
-      rows_height          <= relative_height;
       rows_tag.row         <= relative_row - 11'd1;
       rows_tag.word        <= relative_word;
       rows_tag.row_first   <= relative_row_first;
@@ -433,46 +401,45 @@ module tps_front_end (
   end
 
   // ==========================================================================
-  // Column sort
+  // Column count
   // ==========================================================================
 
-  logic [95:0] row_above;
-  logic [95:0] row_two_above;
+  // The count does not depend on which set holds row y - 1, so the two sets
+  // are taken as they are. For slot 1, set 1 stands for row y - 2, which does
+  // not exist, and its macros still hold another frame's data (or nothing
+  // after power-up), so its compare results are cleared.
+  logic [95:0] stored [2];
+  logic [7:0]  stored_over [2];
 
-  // Row y - 2 does not exist for slot 1, and its macros still hold another
-  // frame's data (or nothing after power-up). rows_tag.row is y - 1.
+  assign stored[0] = {captured[2], captured[1], captured[0]};
+  assign stored[1] = {captured[5], captured[4], captured[3]};
+
   always_comb begin
-    if (rows_tag.row[0]) begin
-      row_above     = {captured[5], captured[4], captured[3]};
-      row_two_above = {captured[2], captured[1], captured[0]};
-    end else begin
-      row_above     = {captured[2], captured[1], captured[0]};
-      row_two_above = {captured[5], captured[4], captured[3]};
-    end
-    if (rows_slot_one) begin
-      row_two_above = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      stored_over[0][lane] = stored[0][12*lane +: 12] > frame_cfg.threshold;
+      stored_over[1][lane] = stored[1][12*lane +: 12] > frame_cfg.threshold && !rows_slot_one;
     end
   end
 
-  logic    sorted_valid;
-  column_t sorted_column [LANES];
-  tag_t    sorted_tag;
+  logic       counted_valid;
+  logic [1:0] counted_column [LANES];
+  tag_t       counted_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sorted_valid <= 1'b0;
+      counted_valid <= 1'b0;
     end else begin
-      sorted_valid <= rows_valid;
+      counted_valid <= rows_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rows_valid) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        sorted_column[lane] <= sort3(row_two_above[12*lane +: 12], row_above[12*lane +: 12],
-                                     rows_height[12*lane +: 12]);
+        counted_column[lane] <= 2'(stored_over[0][lane]) + 2'(stored_over[1][lane])
+                                + 2'(rows_over[lane]);
       end
-      sorted_tag <= rows_tag;
+      counted_tag <= rows_tag;
     end
   end
 
@@ -483,25 +450,25 @@ module tps_front_end (
   // A word is held until the next word of its row brings the column to its
   // right. The last word of a row goes out in the following cycle, while the
   // next row's first word takes its place, so a row costs no extra cycle.
-  logic    held_valid;
-  logic    held_done;
-  column_t held_column [LANES];
-  column_t held_left;
-  tag_t    held_tag;
-  logic    emit;
-  column_t right;
+  logic       held_valid;
+  logic       held_done;
+  logic [1:0] held_column [LANES];
+  logic [1:0] held_left;
+  tag_t       held_tag;
+  logic       emit;
+  logic [1:0] right;
 
-  assign emit  = held_valid && (held_done || sorted_valid);
-  assign right = held_done ? '0 : sorted_column[0];
+  assign emit  = held_valid && (held_done || counted_valid);
+  assign right = held_done ? '0 : counted_column[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
       held_done  <= 1'b0;
     end else begin
-      if (sorted_valid) begin
+      if (counted_valid) begin
         held_valid <= 1'b1;
-        held_done  <= sorted_tag.row_last;
+        held_done  <= counted_tag.row_last;
       end else if (emit) begin
         held_valid <= 1'b0;
       end
@@ -509,10 +476,10 @@ module tps_front_end (
   end
 
   always_ff @(posedge clk) begin
-    if (sorted_valid) begin
-      held_column <= sorted_column;
-      held_tag    <= sorted_tag;
-      if (sorted_tag.row_first) begin
+    if (counted_valid) begin
+      held_column <= counted_column;
+      held_tag    <= counted_tag;
+      if (counted_tag.row_first) begin
         held_left <= '0;
       end else begin
         held_left <= held_column[LANES-1];
@@ -521,18 +488,15 @@ module tps_front_end (
   end
 
   // ==========================================================================
-  // Median
+  // Vote
   // ==========================================================================
 
-  // The median of nine is the median of the largest low, the median middle
-  // and the smallest high of the three sorted columns. Lanes 2k and 2k + 1
-  // share the pair of columns they have in common.
-  column_t     window [LANES+2];
-  logic        partial_valid;
-  logic [11:0] partial_low    [LANES];
-  logic [11:0] partial_middle [LANES];
-  logic [11:0] partial_high   [LANES];
-  tag_t        partial_tag;
+  // The median of nine exceeds the threshold exactly when at least five of
+  // the nine values do, so only the counts of values above it are kept.
+  logic [1:0] window [LANES+2];
+  logic       vote_valid;
+  logic [7:0] vote_bits;
+  tag_t       vote_tag;
 
   always_comb begin
     window[0] = held_left;
@@ -544,33 +508,23 @@ module tps_front_end (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_valid <= 1'b0;
+      vote_valid <= 1'b0;
     end else begin
-      partial_valid <= emit;
+      vote_valid <= emit;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [11:0] pair_low;
-    logic [11:0] pair_high;
     if (emit) begin
-      for (int lane = 0; lane < LANES; lane += 2) begin
-        pair_low              = maximum(window[lane+1].low, window[lane+2].low);
-        pair_high             = minimum(window[lane+1].high, window[lane+2].high);
-        partial_low[lane]    <= maximum(window[lane].low, pair_low);
-        partial_low[lane+1]  <= maximum(pair_low, window[lane+3].low);
-        partial_high[lane]   <= minimum(window[lane].high, pair_high);
-        partial_high[lane+1] <= minimum(pair_high, window[lane+3].high);
-      end
       for (int lane = 0; lane < LANES; lane++) begin
-        partial_middle[lane] <= median3(window[lane].middle, window[lane+1].middle,
-                                        window[lane+2].middle);
+        vote_bits[lane] <= 4'(window[lane]) + 4'(window[lane+1]) + 4'(window[lane+2]) >= 4'd5;
       end
-      partial_tag <= held_tag;
+      vote_tag <= held_tag;
     end
   end
 
-  // threshold
+  // The mask passes one more register, which keeps the latency from slot to
+  // mask at nine cycles.
   logic       mask_valid;
   logic [7:0] mask_bits;
   tag_t       mask_tag;
@@ -579,17 +533,14 @@ module tps_front_end (
     if (!rst_n) begin
       mask_valid <= 1'b0;
     end else begin
-      mask_valid <= partial_valid;
+      mask_valid <= vote_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        mask_bits[lane] <= median3(partial_low[lane], partial_middle[lane], partial_high[lane])
-                           > frame_cfg.threshold;
-      end
-      mask_tag <= partial_tag;
+    if (vote_valid) begin
+      mask_bits <= vote_bits;
+      mask_tag  <= vote_tag;
     end
   end
 
@@ -653,7 +604,7 @@ module tps_front_end (
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (sorted_valid && !sorted_tag.row_first) begin
+    if (counted_valid && !counted_tag.row_first) begin
       assert (held_valid && !held_done)
         else $error("word arrived without its left neighbour");
     end

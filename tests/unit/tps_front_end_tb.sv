@@ -129,6 +129,11 @@ module tps_front_end_tb;
   int                  stall_percent = 0;
   int                  gap_percent = 0;
 
+  // windows at the vote boundary
+  int                  windows_four = 0;
+  int                  windows_five = 0;
+  int                  windows_tied = 0;
+
   // heights of the frame being built, and its belt-relative values
   int unsigned heights [1024][1024];
   int          relative [1024][1024];
@@ -154,6 +159,7 @@ module tps_front_end_tb;
     int height;
     int values [9];
     int count;
+    int above;
     width  = 8 * int'(frame.width_words);
     height = int'(frame.height);
 
@@ -191,6 +197,16 @@ module tps_front_end_tb;
           end
           values.sort();
           word.mask[lane] = values[4] > int'(frame.threshold);
+
+          if (y < height) begin
+            above = 0;
+            foreach (values[index]) begin
+              above += int'(values[index] > int'(frame.threshold));
+            end
+            windows_four += int'(above == 4);
+            windows_five += int'(above == 5);
+            windows_tied += int'(values[4] == int'(frame.threshold));
+          end
         end
         expected_words.push_back(word);
       end
@@ -293,6 +309,21 @@ module tps_front_end_tb;
         for (int x = left; x <= right && x < width; x++) begin
           heights[y][x] = (heights[y][x] + rise > 4095) ? 4095 : heights[y][x] + rise;
         end
+      end
+    end
+  endtask
+
+  // Heights one below, at and one above the threshold, on a flat belt.
+  task automatic draw_near(input tps_pkg::frame_cfg_t frame);
+    for (int y = 0; y < int'(frame.height); y++) begin
+      for (int x = 0; x < 8 * int'(frame.width_words); x++) begin
+        int level;
+        case ($urandom_range(0, 3))
+          0:       level = int'(frame.threshold) - 1;
+          1:       level = int'(frame.threshold);
+          default: level = int'(frame.threshold) + 1;
+        endcase
+        heights[y][x] = (level < 0) ? 0 : (level > 4095) ? 4095 : level;
       end
     end
   endtask
@@ -551,6 +582,34 @@ module tps_front_end_tb;
       end
     end
     drain();
+
+    // four and five values above the threshold, and values at it
+    stall_percent = 25;
+    gap_percent   = 10;
+    windows_four  = 0;
+    windows_five  = 0;
+    windows_tied  = 0;
+    for (int index = 0; index < 4; index++) begin
+      frame         = random_cfg(4, 8, 1'b0);
+      frame.plane_a = '0;
+      frame.plane_b = '0;
+      frame.plane_c = '0;
+      case (index)
+        0:       frame.threshold = 12'd0;
+        1:       frame.threshold = 12'($urandom_range(1, 4093));
+        2:       frame.threshold = 12'd4094;
+        default: frame.threshold = 12'd4095;
+      endcase
+      draw_near(frame);
+      send_frame(frame, CLEAN);
+    end
+    drain();
+    $display("boundary windows: %0d with four values above, %0d with five, %0d with the median at the threshold",
+             windows_four, windows_five, windows_tied);
+    if (windows_four == 0 || windows_five == 0 || windows_tied == 0) begin
+      $error("boundary frames missed a case");
+      errors++;
+    end
 
     // widest row, short frame
     stall_percent = 20;
