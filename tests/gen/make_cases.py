@@ -1,0 +1,325 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# make_cases.py : height frames and expected outputs of the testbench
+# ---------------------------------------------------------------------------
+
+import os
+import random
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import tps_model as model  # noqa: E402
+
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+
+
+# ---------------------------------------------------------------------------
+# Scenes
+# ---------------------------------------------------------------------------
+
+class Scene:
+    """Parcels on a belt plane, drawn as heights above the belt."""
+
+    def __init__(self, width, height, plane=(0, 0, 0), noise=2):
+        self.width = width
+        self.height = height
+        self.plane = plane
+        self.noise = noise
+        self.parcels = np.zeros((height, width), dtype=np.int64)
+
+    def box(self, x0, y0, width, height, level, radius=0):
+        y, x = np.mgrid[0:self.height, 0:self.width]
+        dx = np.maximum.reduce([x0 + radius - x, np.zeros_like(x),
+                                x - (x0 + width - 1 - radius)])
+        dy = np.maximum.reduce([y0 + radius - y, np.zeros_like(y),
+                                y - (y0 + height - 1 - radius)])
+        inside = ((x >= x0) & (x < x0 + width) & (y >= y0) & (y < y0 + height)
+                  & (dx * dx + dy * dy <= radius * radius))
+        self.parcels = np.where(inside, np.maximum(self.parcels, level), self.parcels)
+
+    def heights(self, rng):
+        a, b, c = self.plane
+        y, x = np.mgrid[0:self.height, 0:self.width]
+        belt = c + (a * x + b * y) // 1024
+        span = 2 * self.noise + 1
+        raw = np.frombuffer(rng.randbytes(self.width * self.height), dtype=np.uint8)
+        noise = raw.reshape(self.height, self.width).astype(np.int64) % span - self.noise
+        return np.clip(belt + self.parcels + noise, 0, model.HEIGHT_MAX)
+
+
+def frame_beats(heights, rng):
+    rows, columns = heights.shape
+    words = columns // model.LANES
+
+    # bits 15:12 of every lane carry junk, which the block must ignore
+    junk = np.frombuffer(rng.randbytes(rows * columns), dtype=np.uint8) & 0xF
+    lanes = (heights | (junk.reshape(rows, columns).astype(np.int64) << 12)).tolist()
+
+    beats = []
+    for y in range(rows):
+        for word in range(words):
+            tdata = 0
+            for lane in range(model.LANES):
+                tdata |= lanes[y][word * model.LANES + lane] << (16 * lane)
+            beats.append([int(y == 0 and word == 0), int(word == words - 1), tdata])
+    return beats
+
+
+def frame_registers(width, height, plane=(0, 0, 0), threshold=0x40, depth=8):
+    a, b, c = plane
+    return [(model.ADDR_FRAME_SIZE, (height << 16) | width),
+            (model.ADDR_PLANE_A, a & 0xFFFF),
+            (model.ADDR_PLANE_B, b & 0xFFFF),
+            (model.ADDR_PLANE_C, c & 0xFFFF),
+            (model.ADDR_THRESHOLD, threshold),
+            (model.ADDR_DEPTH, depth)]
+
+
+class Case:
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.entries = []
+        self.beats = []
+        self.frames = 0
+
+    def frame(self, scene, threshold=0x40, depth=8, registers=True):
+        if registers:
+            for addr, data in frame_registers(scene.width, scene.height, scene.plane,
+                                              threshold, depth):
+                self.entries.append((self.frames, addr, data))
+        beats = frame_beats(scene.heights(self.rng), self.rng)
+        self.beats += beats
+        self.frames += 1
+        return beats
+
+    def write(self):
+        case_dir = os.path.join(CASES_DIR, self.name)
+        os.makedirs(case_dir, exist_ok=True)
+        model.write_hex(os.path.join(case_dir, "regs.hex"),
+                        model.encode_regs(self.entries), model.REGS_DIGITS)
+        model.write_hex(os.path.join(case_dir, "hs.hex"),
+                        model.encode_hs(self.beats), model.HS_DIGITS)
+        model.write_case(case_dir)
+
+
+# ---------------------------------------------------------------------------
+# Parcel layouts
+# ---------------------------------------------------------------------------
+
+def parcel_group(rng, touching):
+    """One parcel, or two that meet at a corner along a short contact.
+
+    Returns the boxes as (x0, y0, width, height, level, radius) from the
+    group's top left corner. Touching parcels get nearly square corners,
+    since a rounded corner would open the contact.
+    """
+    boxes = []
+    for _ in range(2 if touching else 1):
+        width, height = rng.randint(50, 220), rng.randint(40, 180)
+        radius = rng.randint(0, 3) if touching else rng.randint(0, min(width, height) // 3)
+        boxes.append([0, 0, width, height, rng.randint(150, 1500), radius])
+
+    if touching:
+        first, second = boxes
+        contact, overlap = rng.randint(4, 12), rng.randint(0, 2)
+        if rng.random() < 0.5:
+            second[0] = first[2] - overlap
+            second[1] = rng.choice((first[3] - contact, contact - second[3]))
+        else:
+            second[0] = rng.choice((first[2] - contact, contact - second[2]))
+            second[1] = first[3] - overlap
+        left = min(box[0] for box in boxes)
+        top = min(box[1] for box in boxes)
+        for box in boxes:
+            box[0] -= left
+            box[1] -= top
+    return boxes
+
+
+def random_parcels(scene, rng, count, touching_share=0.4):
+    """Place parcel groups apart from each other, and return the boxes.
+
+    Pairs are placed first, because they need the most room.
+    """
+    pairs = round(count * touching_share / 2)
+    groups = [True] * pairs + [False] * (count - 2 * pairs)
+    taken = np.zeros((scene.height, scene.width), dtype=bool)
+    placed = []
+    for touching in groups:
+        for _ in range(200):
+            boxes = parcel_group(rng, touching)
+            width = max(box[0] + box[2] for box in boxes)
+            height = max(box[1] + box[3] for box in boxes)
+            if width > scene.width - 4 or height > scene.height - 4:
+                continue
+            x0 = rng.randint(2, scene.width - width - 2)
+            y0 = rng.randint(2, scene.height - height - 2)
+            if taken[max(y0 - 4, 0):y0 + height + 4, max(x0 - 4, 0):x0 + width + 4].any():
+                continue
+            for bx, by, bw, bh, level, radius in boxes:
+                scene.box(x0 + bx, y0 + by, bw, bh, level, radius)
+                taken[y0 + by:y0 + by + bh, x0 + bx:x0 + bx + bw] = True
+                placed.append((x0 + bx, y0 + by, bw, bh))
+            break
+    return placed
+
+
+def blob_band(scene, y0, pitch=6, size=4, offset=0, level=400):
+    for x0 in range(2 + offset, scene.width - size - 1, pitch):
+        scene.box(x0, y0, size, size, level)
+
+
+def comb(scene, y0, teeth_rows, spine_rows, offset=0, level=600):
+    for x0 in range(2 + offset, scene.width - 6, 6):
+        scene.box(x0, y0, 4, teeth_rows, level)
+    scene.box(2, y0 + teeth_rows, scene.width - 6, spine_rows, level)
+
+
+# ---------------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------------
+
+def case_workload():
+    case = Case("workload", 1001)
+    for _ in range(2):
+        scene = Scene(1024, 768, plane=(-60, 90, 180), noise=3)
+        random_parcels(scene, case.rng, case.rng.randint(20, 40))
+        case.frame(scene, depth=12, registers=case.frames == 0)
+    return case
+
+
+def case_single():
+    case = Case("single", 1002)
+    scene = Scene(64, 32, plane=(30, -20, 120))
+    scene.box(3, 3, 30, 20, 500, radius=4)
+    scene.box(31, 15, 29, 15, 700, radius=4)
+    case.frame(scene, depth=12)
+    return case
+
+
+def case_b2b():
+    case = Case("b2b", 1003)
+    settings = [((200, -300, 300), 0x40, 8),
+                ((-700, 150, 1000), 0xC8, 4),
+                ((-40, -1000, 2000), 0x1E, 15)]
+    for plane, threshold, depth in settings:
+        scene = Scene(128, 48, plane=plane)
+        scene.box(4, 3, 40, 30, case.rng.randint(300, 900), radius=10)
+        scene.box(41, 10, 36, 34, case.rng.randint(300, 900), radius=10)
+        scene.box(84, 5, 38, 16, 150)
+        scene.box(86, 24, 34, 20, case.rng.randint(300, 900), radius=4)
+        case.frame(scene, threshold=threshold, depth=depth)
+    return case
+
+
+def case_neck():
+    case = Case("neck", 1004)
+    scene = Scene(128, 64, plane=(0, 0, 200))
+    scene.box(30, 2, 60, 25, 800)
+    scene.box(58, 27, 4, 6, 800)
+    scene.box(20, 33, 80, 28, 800)
+    case.frame(scene, depth=12)
+    return case
+
+
+def case_recycle():
+    case = Case("recycle", 1005)
+    scene = Scene(128, 48, plane=(0, 0, 200))
+    scene.box(10, 2, 41, 35, 700)
+    scene.box(70, 30, 41, 17, 900)
+    scene.box(10, 39, 41, 9, 600)
+    case.frame(scene, depth=14)
+    return case
+
+
+def case_regions():
+    case = Case("regions", 1006)
+    scene = Scene(256, 24, plane=(0, 0, 100))
+    for band, y0 in enumerate((1, 7, 13, 19)):
+        blob_band(scene, y0, offset=3 * (band % 2))
+    case.frame(scene, depth=0)
+    return case
+
+
+def case_overflow():
+    case = Case("overflow", 1007)
+    scene = Scene(512, 16, plane=(0, 0, 100))
+    blob_band(scene, 2)
+    blob_band(scene, 9, offset=3)
+    case.frame(scene, depth=0)
+    return case
+
+
+def case_rowend():
+    case = Case("rowend", 1008)
+    scene = Scene(256, 24, plane=(0, 0, 100))
+    comb(scene, 1, 6, 3)
+    comb(scene, 12, 7, 3, offset=3)
+    case.frame(scene, depth=3)
+    return case
+
+
+def case_framing():
+    case = Case("framing", 1009)
+    scene = Scene(64, 16, plane=(0, 0, 100))
+    scene.box(4, 2, 26, 12, 600, radius=3)
+    scene.box(28, 4, 30, 10, 900, radius=3)
+    junk = [[0, 0, 0x0123], [0, 1, 0x4567], [0, 0, 0x89AB]]
+    case.beats += junk
+    beats = case.frame(scene, depth=8)
+
+    # beats counted from the frame start, 8 to a row
+    beats[2 * 8 + 3][1] = 1
+    beats[5 * 8 + 7][1] = 0
+    beats[9 * 8 + 2][0] = 1
+
+    scene = Scene(64, 16, plane=(0, 0, 100))
+    scene.box(6, 1, 50, 14, 700, radius=5)
+    case.frame(scene, registers=False)
+    return case
+
+
+def case_dented():
+    case = Case("dented", 1010)
+    scene = Scene(128, 64, plane=(0, 0, 150))
+    scene.box(10, 4, 26, 17, 800)
+    scene.box(56, 4, 26, 17, 800)
+    scene.box(10, 21, 72, 25, 800)
+    scene.box(92, 30, 30, 30, 600)
+    case.frame(scene, depth=8)
+    return case
+
+
+def case_minimum():
+    case = Case("minimum", 1011)
+    for width, height in ((16, 1), (16, 3), (1024, 1)):
+        scene = Scene(width, height, plane=(0, 0, 100))
+        scene.box(0, 0, width, height, 500)
+        case.frame(scene, depth=0)
+    return case
+
+
+CASES = [case_workload, case_single, case_b2b, case_neck, case_recycle,
+         case_regions, case_overflow, case_rowend, case_framing, case_dented,
+         case_minimum]
+
+
+def main():
+    names = sys.argv[1:]
+    for make in CASES:
+        if names and make.__name__[len("case_"):] not in names:
+            continue
+        case = make()
+        case.write()
+        print("%-10s %2d frames %7d height beats" % (case.name, case.frames,
+                                                     len(case.beats)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
