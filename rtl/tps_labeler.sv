@@ -260,6 +260,8 @@ module tps_labeler #(
 
   word_t       ahead_word;
   logic [47:0] ahead_mem;
+  logic [7:0]  ahead_set;
+  logic [7:0]  current_set;
   /* verilator lint_off UNUSEDSIGNAL */
   side_t       ahead_side;
   side_t       current_side;
@@ -279,10 +281,14 @@ module tps_labeler #(
     if (take) begin
       ahead_word <= queue_word[3];
       ahead_mem  <= (queue_word[3].row == 0) ? '0 : ahead_read;
+      for (int i = 0; i < 8; i++) begin
+        ahead_set[i] <= (queue_word[3].row != 0) && (ahead_read[6 * i +: 6] != 0);
+      end
     end
     if (current_free && ahead_valid) begin
       current_word <= ahead_word;
       current_mem  <= ahead_mem;
+      current_set  <= ahead_set;
     end
   end
 
@@ -331,6 +337,9 @@ module tps_labeler #(
   logic [9:0][5:0]  above_dist;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [5:0]       previous_above;
+  logic             previous_above_set;
+  logic             previous_set;
+  logic             last_set;
   logic             previous_core;
   logic [5:0]       previous_dist;
   logic [5:0]       previous_label;
@@ -349,12 +358,20 @@ module tps_labeler #(
     above_label[9] = current_word.row_last ? 6'd0 : ahead_mem[5:0];
     above_core[9]  = ahead_side.up_core[0];
     above_dist[9]  = current_word.row_last ? 6'd0 : ahead_side.distance_up[5:0];
+  end
+
+  // nonzero flags come with the labels, to keep them off the loop
+  always_comb begin
+    logic [9:0] above_set;
+    above_set[0]   = ~current_word.row_first & previous_above_set;
+    above_set[8:1] = current_set;
+    above_set[9]   = ~current_word.row_last & ahead_set[0];
     for (int p = 0; p < 10; p++) begin
-      above_counted[p] = (above_label[p] != 0) & (CORE ? above_core[p] : 1'b1);
+      above_counted[p] = above_set[p] & (CORE ? above_core[p] : 1'b1);
     end
   end
 
-  assign left_counted = ~current_word.row_first & (previous_label != 0);
+  assign left_counted = ~current_word.row_first & previous_set;
 
   tps_labeler_merge u_merge (
     .table_q       (table_q),
@@ -365,6 +382,7 @@ module tps_labeler #(
     .left_label    (previous_label),
     .left_counted  (left_counted),
     .lane_label    (lane_label),
+    .last_set      (last_set),
     .table_next    (table_next),
     .alloc         (alloc),
     .retire        (retire),
@@ -373,11 +391,13 @@ module tps_labeler #(
 
   always_ff @(posedge clk) begin
     if (merge_fire) begin
-      table_q        <= table_next;
-      previous_above <= current_mem[47:42];
-      previous_core  <= current_side.up_core[7];
-      previous_dist  <= current_side.distance_up[47:42];
-      previous_label <= lane_label[7];
+      table_q            <= table_next;
+      previous_above     <= current_mem[47:42];
+      previous_above_set <= current_set[7];
+      previous_core      <= current_side.up_core[7];
+      previous_dist      <= current_side.distance_up[47:42];
+      previous_label     <= lane_label[7];
+      previous_set       <= last_set;
     end
   end
 
@@ -449,14 +469,6 @@ module tps_labeler #(
     assign result           = labelled_label;
   end
 
-  always_comb begin
-    written_word = '0;
-    for (int i = 0; i < 8; i++) begin
-      written_word = written_word | (64'd1 << result[i]);
-    end
-    written_word[0] = 1'b0;
-  end
-
   // ===========================================================================
   // Output and row write
   // ===========================================================================
@@ -485,6 +497,15 @@ module tps_labeler #(
   assign mem_wr_addr = {1'b0, lb_word};
   assign mem_wr_data = lb_label;
 
+  // labels of the word just written
+  always_comb begin
+    written_word = '0;
+    for (int i = 0; i < 8; i++) begin
+      written_word = written_word | (64'd1 << lb_label[6 * i +: 6]);
+    end
+    written_word[0] = 1'b0;
+  end
+
   // ===========================================================================
   // Row end
   // ===========================================================================
@@ -512,7 +533,7 @@ module tps_labeler #(
     end
   end
 
-  assign finish   = end_busy & ((end_step == 2'd3) | end_below) & ~labelled_valid
+  assign finish   = end_busy & ((end_step == 2'd3) | end_below) & ~labelled_valid & ~mem_wr_en
                   & (~rs_valid | rs_ready);
   assign live_all = live | live_step;
   assign closed   = in_use & is_root & ~live_all;
@@ -564,11 +585,11 @@ module tps_labeler #(
           overflow_flag <= 1'b0;
         end
       end else begin
-        if (assign_fire) begin
+        if (mem_wr_en) begin
           written <= written | written_word;
         end
         if (end_busy) begin
-          live <= live | live_step | (assign_fire ? written_word : '0);
+          live <= live | live_step | (mem_wr_en ? written_word : '0);
         end
       end
     end

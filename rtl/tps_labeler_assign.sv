@@ -41,20 +41,30 @@ module tps_labeler_assign (
   always_comb begin
     logic [5:0] previous_label;
     logic [5:0] previous_dist;
+    logic       previous_set;
     previous_label = left_label;
     previous_dist  = left_dist;
+    previous_set   = (left_label != 0);
     for (int i = 0; i < 8; i++) begin
+      logic left_wins;
+      logic label_set;
+      left_wins = (above_label[i] == 0) | (previous_dist > above_dist[i]);
       if (core[i]) begin
-        label[i] = core_label[i];
+        label[i]  = core_label[i];
+        label_set = (core_label[i] != 0);
       end else if (!fg[i]) begin
-        label[i] = '0;
-      end else if (previous_label != 0 && (above_label[i] == 0 || previous_dist > above_dist[i])) begin
-        label[i] = previous_label;
+        label[i]  = '0;
+        label_set = 1'b0;
+      end else if (previous_set && left_wins) begin
+        label[i]  = previous_label;
+        label_set = 1'b1;
       end else begin
-        label[i] = above_label[i];
+        label[i]  = above_label[i];
+        label_set = (above_label[i] != 0);
       end
       previous_label = label[i];
       previous_dist  = distance[i];
+      previous_set   = label_set;
     end
   end
 
