@@ -6,12 +6,9 @@ package tps_pkg;
 
   // sizes
   localparam int LANES        = 8;
-  localparam int HEIGHT_BITS  = 12;
   localparam int LABEL_BITS   = 6;
   localparam int LABELS       = 64;
-  localparam int DIST_BITS    = 6;
   localparam int WORD_BITS    = 7;
-  localparam int ROW_BITS     = 11;
   localparam int FLUSH_ROWS   = 10;
 
   // frame configuration, copied at frame start
