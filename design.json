@@ -16,22 +16,50 @@
     "rtl/tps_stream_in.sv",
     "rtl/tps_front_end.sv",
     "rtl/tps_distance.sv",
+    "rtl/tps_labeler_free.sv",
+    "rtl/tps_labeler_assign.sv",
+    "rtl/tps_labeler_merge.sv",
     "rtl/tps_labeler.sv",
     "rtl/tps_splitter.sv",
     "rtl/dingle_tps.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 6.45, "target_ns": 6.45},
-    {"port": "fab_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "pix_clk",
+      "period_ns": 6.45,
+      "target_ns": 6.45
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_dingle_tps",
-    "files": ["tb/tb_dingle_tps.sv"],
+    "files": [
+      "tb/tb_dingle_pkg.sv",
+      "tb/tb_stream_check.sv",
+      "tb/tb_passthru_check.sv",
+      "tb/tb_dingle_tps.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -57,7 +85,19 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/dingle_tps/config.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dingle_tps/config.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
