@@ -240,8 +240,12 @@ module tb_dingle_tps;
         shadow[frame][index] = working[index];
     end
 
+    frame = 0;
+    for (int index = 1; index <= ds_total; index++)
+      if (ds_mem[index][64])
+        frame++;
     $display("%t: case %s: %0d frames, %0d input, %0d label and %0d descriptor beats, %0d register writes",
-             $realtime, name, hs_frame_total, hs_total, ls_total, ds_total, regs_total);
+             $realtime, name, frame, hs_total, ls_total, ds_total, regs_total);
   endtask
 
   // Only the first frame is sent and expected.
