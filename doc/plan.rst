@@ -108,11 +108,12 @@ For each word, a labeler does the following.
 
 1. The runs of the word are its maximal groups of adjacent mask pixels.
 2. A run touches the labels of its neighbours that are already labelled: the
-   pixel to the left of its first pixel, and the pixels of the row above from
-   one left of its first pixel to one right of its last pixel. In the row
-   above, a neighbour counts only if its stored label is not 0, and for the
-   core labeler only if it was a core pixel, that is, its distance was
-   greater than DEPTH. Every touched label is first mapped to its root.
+   pixel to the left of its first pixel, when that pixel is a mask pixel of
+   the previous word, and the pixels of the row above from one left of its
+   first pixel to one right of its last pixel. In the row above, a neighbour
+   counts only if its stored label is not 0, and for the core labeler only if
+   it was a core pixel, that is, its distance was greater than DEPTH. Every
+   touched label is first mapped to its root.
 3. Runs of the word that touch a common root belong to one group, and so do
    runs that are linked through a chain of such runs.
 4. A group with roots takes the smallest of them. Every other root of the
