@@ -97,3 +97,37 @@ check-floorplan: place
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.sha1 $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+
+# ----------------------------------------------------------------------------
+# Verification
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/dingle_tps.toml
+CASES          := $(patsubst tests/cases/%/hs.hex,%,$(wildcard tests/cases/*/hs.hex))
+KIT_MODELS     := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(m).v) \
+                  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+.PHONY: ci model-test cases-check function mutants early lint
+
+model-test:
+	python3 model/test_model.py
+
+# every committed case equals what the model gives for its inputs
+cases-check:
+	@for c in $(CASES); do python3 model/tps_model.py --check tests/cases/$$c || exit 1; done
+
+lint:
+	verilator --lint-only -Wall --timescale 1ns/1ps rtl/kit_models.vlt $(RTL_FILES) $(KIT_MODELS) --top-module $(DESIGN_TOP)
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/function
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j 4 --out $(BUILD)/signoff/mutants
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def -j 4 --out $(BUILD)/signoff/early
+
+ci: lint model-test cases-check function mutants grt check-floorplan early
