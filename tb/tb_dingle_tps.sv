@@ -965,7 +965,12 @@ module tb_dingle_tps;
         ls_stall_percent = mode != 1 ? 40 : 0;
         ds_stall_percent = mode != 0 ? 60 : 0;
         hs_gap_percent   = 25;
-        $display("%t: backpressure on %s", $realtime, mode == 0 ? "ls" : mode == 1 ? "ds" : "ls and ds");
+        if (mode == 0)
+          $display("%t: backpressure on ls", $realtime);
+        else if (mode == 1)
+          $display("%t: backpressure on ds", $realtime);
+        else
+          $display("%t: backpressure on ls and ds", $realtime);
         case_start();
 
         // one output held off for a while, the other keeps running
