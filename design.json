@@ -66,9 +66,9 @@
       "+test=single",
       "+test=b2b",
       "+test=stalls",
-      "+test=reset_pix",
-      "+test=reset_fab",
-      "+test=reset_both",
+      "+test=reset_pix +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_fab +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=regions",
       "+test=overflow",
       "+test=rowend",
