@@ -110,7 +110,8 @@ module tps_splitter
   // ===========================================================================
 
   logic                  word_valid;
-  logic [47:0]           word_split;
+  logic [7:0]            word_high [LANES];
+  logic [7:0]            word_low  [LANES];
   logic [47:0]           word_fg_label;
   logic [WORD_BITS-1:0]  word_index;
   logic [COORD_BITS-1:0] word_row;
@@ -118,13 +119,13 @@ module tps_splitter
   logic                  word_frame_last;
 
   logic                  row_complete;
-  logic                  merge_full;
+  logic                  merge_free;
   logic                  word_take;
   logic                  bank_copy;
 
-  assign word_take = word_valid && (!row_complete || !merge_full);
-  assign bank_copy = row_complete && !merge_full;
-  assign lb_ready  = !word_valid || !row_complete || !merge_full;
+  assign word_take = word_valid && (!row_complete || merge_free);
+  assign bank_copy = row_complete && merge_free;
+  assign lb_ready  = !word_valid || !row_complete || merge_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,7 +137,10 @@ module tps_splitter
 
   always_ff @(posedge clk) begin
     if (lb_valid && lb_ready) begin
-      word_split      <= lb_split;
+      for (int lane = 0; lane < LANES; lane++) begin
+        word_high[lane] <= 8'(1) << lb_split[LABEL_BITS*lane + 3 +: 3];
+        word_low[lane]  <= 8'(1) << lb_split[LABEL_BITS*lane +: 3];
+      end
       word_fg_label   <= lb_fg_label;
       word_index      <= lb_word;
       word_row        <= lb_row[COORD_BITS-1:0];
@@ -161,7 +165,7 @@ module tps_splitter
   always_comb begin
     for (int label = 1; label < LABELS; label++)
       for (int lane = 0; lane < LANES; lane++)
-        lane_hit[label][lane] = word_split[LABEL_BITS*lane +: LABEL_BITS] == LABEL_BITS'(label);
+        lane_hit[label][lane] = word_high[lane][label / 8] && word_low[lane][label % 8];
   end
 
   // seen flags and row state
@@ -211,10 +215,14 @@ module tps_splitter
   // ===========================================================================
 
   logic                  merge_clk;
+  logic                  merge_full;
+  logic                  summary_take;
+  label_set_t            allocated;
+  logic [LABEL_BITS-1:0] region_parent [1:LABELS-1];
   logic [COUNT_BITS-1:0] merge_count  [1:LABELS-1];
   logic [COORD_BITS-1:0] merge_x_min  [1:LABELS-1];
   logic [COORD_BITS-1:0] merge_x_max  [1:LABELS-1];
-  logic [LABEL_BITS-1:0] merge_parent [1:LABELS-1];
+  label_set_t            merge_new;
   logic [COORD_BITS-1:0] merge_row;
   logic                  merge_frame_last;
 
@@ -231,9 +239,27 @@ module tps_splitter
     merge_count      <= row_count;
     merge_x_min      <= row_x_min;
     merge_x_max      <= row_x_max;
-    merge_parent     <= row_parent;
+    merge_new        <= row_seen & ~allocated;
     merge_row        <= row_number;
     merge_frame_last <= row_frame_last;
+  end
+
+  // A row moves to the merge bank only after the records of the row before,
+  // so a label released there has sent its parent before it is taken again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocated <= '0;
+    end else if (bank_copy) begin
+      allocated <= allocated | row_seen;
+    end else if (summary_take) begin
+      allocated <= allocated & ~split_released[LABELS-1:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int label = 1; label < LABELS; label++)
+      if (bank_copy && row_seen[label] && !allocated[label])
+        region_parent[label] <= row_parent[label];
   end
 
   // ===========================================================================
@@ -255,7 +281,6 @@ module tps_splitter
   logic                  merge_pop;
   logic                  merge_done;
 
-  logic                  summary_take;
   logic                  request_valid;
   logic                  access_valid;
   logic                  entry_valid;
@@ -291,6 +316,8 @@ module tps_splitter
     end
   end
 
+  assign merge_free = !merge_full && turn == TURN_MERGE;
+
   // ===========================================================================
   // Region table
   // ===========================================================================
@@ -322,8 +349,6 @@ module tps_splitter
   logic [ENTRY_BITS-1:0] region_entry;
   logic [63:0]           merged_entry;
 
-  label_set_t            allocated;
-  logic [LABEL_BITS-1:0] region_parent [1:LABELS-1];
 
   assign table_read       = merge_pop || descriptor_pop;
   assign table_read_label = merge_pop ? merge_label : descriptor_label;
@@ -345,7 +370,7 @@ module tps_splitter
   always_ff @(posedge clk) begin
     request_label      <= table_read_label;
     request_descriptor <= descriptor_pop;
-    request_new        <= (merge_pick & ~allocated) != '0;
+    request_new        <= (merge_pick & merge_new) != '0;
     access_label       <= request_label;
     access_descriptor  <= request_descriptor;
     access_new         <= request_new;
@@ -430,23 +455,6 @@ module tps_splitter
                       old_y_min,
                       merge_row};
     end
-  end
-
-  // live labels and parents
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      allocated <= '0;
-    end else if (merge_pop) begin
-      allocated <= allocated | merge_pick;
-    end else if (summary_take) begin
-      allocated <= allocated & ~split_released[LABELS-1:1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int label = 1; label < LABELS; label++)
-      if (merge_pop && merge_pick[label] && !allocated[label])
-        region_parent[label] <= merge_parent[label];
   end
 
   // ===========================================================================
