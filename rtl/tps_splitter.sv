@@ -349,7 +349,6 @@ module tps_splitter
   logic [ENTRY_BITS-1:0] region_entry;
   logic [63:0]           merged_entry;
 
-
   assign table_read       = merge_pop || descriptor_pop;
   assign table_read_label = merge_pop ? merge_label : descriptor_label;
   assign table_write      = entry_valid && !entry_descriptor;
@@ -571,14 +570,15 @@ module tps_splitter
   logic [1:0]            queue_count;
   logic                  queue_push;
   logic                  queue_beat;
-  logic                  second_beat;
+  logic                  box_next;
   logic [LABEL_BITS-1:0] head_label;
   logic [ENTRY_BITS-1:0] head_entry;
   logic [LABEL_BITS-1:0] head_parent;
 
   assign queue_push = entry_valid && entry_descriptor;
   assign queue_beat = queue_count != '0 && output_free;
-  assign queue_pop  = queue_beat && second_beat;
+  assign queue_pop  = queue_beat && box_next;
+
   always_comb begin
     head_label = queue_label[0];
     head_entry = queue_entry[0];
@@ -608,7 +608,7 @@ module tps_splitter
       queue_head          <= '0;
       queue_tail          <= '0;
       queue_count         <= '0;
-      second_beat         <= 1'b0;
+      box_next            <= 1'b0;
       descriptors_pending <= '0;
     end else begin
       if (queue_push)
@@ -621,7 +621,7 @@ module tps_splitter
         queue_count <= queue_count - 2'd1;
 
       if (queue_beat)
-        second_beat <= !second_beat;
+        box_next <= !box_next;
 
       if (descriptor_pop && !queue_pop)
         descriptors_pending <= descriptors_pending + 2'd1;
@@ -646,8 +646,8 @@ module tps_splitter
   logic [3:0]            record_type;
   logic [LABEL_BITS-1:0] record_root;
   logic [63:0]           record_beat;
-  logic [63:0]           first_beat;
-  logic [63:0]           second_beat_data;
+  logic [63:0]           region_beat;
+  logic [63:0]           box_beat;
   logic [63:0]           frame_end_beat;
 
   assign output_free    = !ds_valid || ds_ready;
@@ -670,10 +670,10 @@ module tps_splitter
     endcase
   end
 
-  assign record_beat      = {record_type, walk_label, record_root, rs_row[COORD_BITS-1:0], 38'd0};
-  assign first_beat       = {4'd1, head_label, head_parent, head_entry[59:40], 28'd0};
-  assign second_beat_data = {4'd2, head_entry[39:0], 20'd0};
-  assign frame_end_beat   = {4'd15, frame_number, frame_error, fg_overflow, split_overflow, 41'd0};
+  assign record_beat    = {record_type, walk_label, record_root, rs_row[COORD_BITS-1:0], 38'd0};
+  assign region_beat    = {4'd1, head_label, head_parent, head_entry[59:40], 28'd0};
+  assign box_beat       = {4'd2, head_entry[39:0], 20'd0};
+  assign frame_end_beat = {4'd15, frame_number, frame_error, fg_overflow, split_overflow, 41'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -692,7 +692,7 @@ module tps_splitter
     if (record_step)
       ds_data <= record_beat;
     else if (queue_beat)
-      ds_data <= second_beat ? second_beat_data : first_beat;
+      ds_data <= box_next ? box_beat : region_beat;
     else if (frame_end_load)
       ds_data <= frame_end_beat;
   end
