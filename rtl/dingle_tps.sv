@@ -252,6 +252,7 @@ module dingle_tps (
   tps_distance u_distance (
     .clk            (pix_clk),
     .rst_n          (pix_reset_n),
+    .test_mode      (test_mode),
     .mk_valid       (mk_valid),
     .mk_ready       (mk_ready),
     .mk_mask        (mk_mask),

@@ -5,6 +5,7 @@
 module tps_distance (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
 
   // mask rows in
   input  logic                mk_valid,
@@ -782,21 +783,21 @@ module tps_distance (
   tps_clock_gate u_cfg_held_gate (
     .clk         (clk),
     .enable      (cfg_take),
-    .test_enable (1'b0),
+    .test_enable (test_mode),
     .gated_clk   (cfg_held_clk)
   );
 
   tps_clock_gate u_cfg_band_gate (
     .clk         (clk),
     .enable      (cfg_pass),
-    .test_enable (1'b0),
+    .test_enable (test_mode),
     .gated_clk   (cfg_band_clk)
   );
 
   tps_clock_gate u_cfg_show_gate (
     .clk         (clk),
     .enable      (cfg_show),
-    .test_enable (1'b0),
+    .test_enable (test_mode),
     .gated_clk   (cfg_show_clk)
   );
 

@@ -51,6 +51,11 @@ module tps_distance_tb;
   logic [47:0]         px_dist_up;
   tps_pkg::frame_cfg_t px_cfg;
 
+  // functional mode: clock gates follow their enables
+  logic test_mode;
+
+  assign test_mode = 1'b0;
+
   tps_distance dut (.*);
 
   always #3.225 clk = !clk;
