@@ -857,10 +857,25 @@ module tps_splitter_tb;
       errors++;
     end
 
-    // a pixel reset restarts the frame number
+    // A pixel reset in the middle of a frame abandons it, and the next frame
+    // is numbered 0 again.
+    frame_random(0, 32, 12, 8);
+    repeat (150) @(posedge clk);
+    if (word_queue.size() == 0) begin
+      $display("testbench: the reset missed the middle of the frame");
+      errors++;
+    end
+    rst_n = 1'b0;
+    word_queue.delete();
+    summary_queue.delete();
+    beat_queue.delete();
+    done_queue.delete();
+    words_accepted     = words_made;
+    summaries_accepted = summaries_made;
+    frame_number       = 0;
     reset_unit();
-    frame_number = 0;
     frame_random(1, 8, 5, 4);
+    frame_random(0, 16, 3, 4);
     drain(200000);
 
     $display("testbench: %0d frames, %0d beats checked (%0d descriptors, %0d merges, %0d ends)",
