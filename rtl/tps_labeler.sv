@@ -134,55 +134,82 @@ module tps_labeler #(
   logic       ahead_free;
   logic       current_valid;
   logic       current_free;
-  logic       labelled_valid;
+  logic       enter;
+  logic       mapped_valid;
+  logic       mapped_move;
+  logic       chosen_valid;
+  logic       chosen_free;
+  logic       merge_ok;
+  logic       drain;
   logic       merge_fire;
   logic       assign_fire;
   logic       end_busy;
   word_t      current_word;
 
-  assign assign_fire  = labelled_valid & (~lb_valid | lb_ready);
-  assign merge_fire   = current_valid & (current_word.row_last | ahead_valid) & ~end_busy
-                      & (~labelled_valid | assign_fire);
-  assign current_free = ~current_valid | merge_fire;
-  assign ahead_free   = ~ahead_valid | current_free;
-  assign queue_free[3] = ~queue_valid[3] | ahead_free;
-  assign queue_free[2] = ~queue_valid[2] | queue_free[3];
-  assign queue_free[1] = ~queue_valid[1] | queue_free[2];
-  assign px_ready     = queue_free[1] & room;
+  // Every free term is written out flat, so that lb_ready, which comes
+  // late, passes two gates to reach the stage enables and px_ready.
+  assign merge_ok      = (current_word.row_last | ahead_valid) & ~end_busy;
+  assign drain         = merge_ok & (~mapped_valid | ~chosen_valid | ~lb_valid | lb_ready);
+  assign assign_fire   = chosen_valid & (~lb_valid | lb_ready);
+  assign chosen_free   = ~chosen_valid | ~lb_valid | lb_ready;
+  assign mapped_move   = mapped_valid & chosen_free;
+  assign merge_fire    = current_valid & drain;
+  assign current_free  = ~current_valid | drain;
+  assign enter         = ahead_valid & current_free;
+  assign ahead_free    = ~(ahead_valid & current_valid) | drain;
+  assign queue_free[3] = ~(queue_valid[3] & ahead_valid & current_valid) | drain;
+  assign queue_free[2] = ~(&queue_valid[3:2] & ahead_valid & current_valid) | drain;
+  assign queue_free[1] = ~(&queue_valid & ahead_valid & current_valid) | drain;
+  assign px_ready      = queue_free[1] & room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_valid    <= '0;
-      ahead_valid    <= 1'b0;
-      current_valid  <= 1'b0;
-      labelled_valid <= 1'b0;
-      lb_valid       <= 1'b0;
+      queue_valid   <= '0;
+      ahead_valid   <= 1'b0;
+      current_valid <= 1'b0;
+      mapped_valid  <= 1'b0;
+      chosen_valid  <= 1'b0;
+      lb_valid      <= 1'b0;
     end else begin
       if (queue_free[1]) queue_valid[1] <= accept;
       if (queue_free[2]) queue_valid[2] <= queue_valid[1];
       if (queue_free[3]) queue_valid[3] <= queue_valid[2];
       if (ahead_free)    ahead_valid    <= queue_valid[3];
       if (current_free)  current_valid  <= ahead_valid;
-      labelled_valid <= merge_fire | (labelled_valid & ~assign_fire);
-      lb_valid       <= assign_fire | (lb_valid & ~lb_ready);
+      mapped_valid <= merge_fire | (mapped_valid & ~chosen_free);
+      chosen_valid <= mapped_move | (chosen_valid & ~assign_fire);
+      lb_valid     <= assign_fire | (lb_valid & ~lb_ready);
     end
   end
 
   // A row is read while the same address of the row above may still be on
   // its way to the memory. Words are held off while the row above's word at
   // that address is unwritten, which only binds for rows narrower than the
-  // pipeline.
+  // pipeline. The test is registered for both cases of the next cycle's
+  // write, to keep it off the ready path.
   logic [3:0] unwritten;
   logic [3:0] unwritten_after;
+  logic [7:0] width_taken;
+  logic       room_idle;
+  logic       room_write;
 
   assign unwritten_after = unwritten - 4'(mem_wr_en);
-  assign room            = {4'd0, unwritten_after} < width_q;
+  assign room            = mem_wr_en ? room_write : room_idle;
+  assign width_taken     = px_frame_first ? px_cfg.width_words : width_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      unwritten <= '0;
+      unwritten  <= '0;
+      room_idle  <= 1'b1;
+      room_write <= 1'b1;
+    end else if (accept) begin
+      unwritten  <= unwritten_after + 4'd1;
+      room_idle  <= {4'd0, unwritten_after + 4'd1} < width_taken;
+      room_write <= {4'd0, unwritten_after} < width_taken;
     end else begin
-      unwritten <= unwritten_after + 4'(accept);
+      unwritten  <= unwritten_after;
+      room_idle  <= {4'd0, unwritten_after} < width_q;
+      room_write <= {4'd0, unwritten_after - 4'd1} < width_q;
     end
   end
 
@@ -255,18 +282,75 @@ module tps_labeler #(
   end
 
   // ===========================================================================
-  // Queue, look-ahead and current word
+  // Equivalence table
+  // ===========================================================================
+
+  // The table takes the merges of a word one cycle after the word, from the
+  // held roots and targets. Every lookup follows the held pairs, so it sees
+  // the table with those merges already made. Following them again later
+  // changes nothing, because a target never retires in its own word.
+  //
+  // The roots that the next merge compares are registered with every merge
+  // made so far. A lookup that lands in the cycle of a merge therefore also
+  // follows the pairs of that merge, which keeps the correction out of the
+  // merge loop.
+  logic [63:1][5:0] table_q;
+  logic [63:0][5:0] table_now;
+  logic [63:1][5:0] table_d;
+  logic [4:0]       held_valid;
+  logic [4:0][5:0]  held_root;
+  logic [4:0][5:0]  held_target;
+  logic             held_new;
+  logic [63:0]      in_use;
+  logic [4:0]       source_valid;
+  logic [4:0][5:0]  root;
+  logic [4:0][5:0]  target;
+  logic [4:0]       merging;
+
+  function automatic logic [5:0] follow(input logic [5:0]      label,
+                                        input logic [4:0]      valid,
+                                        input logic [4:0][5:0] from,
+                                        input logic [4:0][5:0] to);
+    logic [5:0] moved;
+    logic       hit;
+    moved = '0;
+    hit   = 1'b0;
+    for (int j = 0; j < 5; j++) begin
+      if (valid[j] && label == from[j]) begin
+        moved = moved | to[j];
+        hit   = 1'b1;
+      end
+    end
+    return hit ? moved : label;
+  endfunction
+
+  assign table_now = {table_q, 6'd0};
+
+  // Free entries point to themselves, so a new label needs no write.
+  always_comb begin
+    for (int e = 1; e < 64; e++) begin
+      table_d[e] = in_use[e] ? follow(table_q[e], held_valid, held_root, held_target) : 6'(e);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_q <= table_d;
+  end
+
+  // ===========================================================================
+  // Queue and look-ahead
   // ===========================================================================
 
   word_t       ahead_word;
   logic [47:0] ahead_mem;
   logic [7:0]  ahead_set;
-  logic [7:0]  current_set;
+  logic [5:0]  ahead_first;
+  logic [5:0]  ahead_first_root;
   /* verilator lint_off UNUSEDSIGNAL */
   side_t       ahead_side;
-  side_t       current_side;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [47:0] current_mem;
+
+  assign ahead_first = (queue_word[3].row == 0) ? 6'd0 : ahead_read[5:0];
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -279,16 +363,13 @@ module tps_labeler #(
       queue_word[3] <= queue_word[2];
     end
     if (take) begin
-      ahead_word <= queue_word[3];
-      ahead_mem  <= (queue_word[3].row == 0) ? '0 : ahead_read;
+      ahead_word       <= queue_word[3];
+      ahead_mem        <= (queue_word[3].row == 0) ? '0 : ahead_read;
+      ahead_first_root <= follow(follow(table_now[ahead_first], held_valid, held_root, held_target),
+                                 merge_fire ? source_valid : 5'd0, root, target);
       for (int i = 0; i < 8; i++) begin
         ahead_set[i] <= (queue_word[3].row != 0) && (ahead_read[6 * i +: 6] != 0);
       end
-    end
-    if (current_free && ahead_valid) begin
-      current_word <= ahead_word;
-      current_mem  <= ahead_mem;
-      current_set  <= ahead_set;
     end
   end
 
@@ -306,23 +387,109 @@ module tps_labeler #(
       if (take) begin
         ahead_side <= queue_side[3];
       end
-      if (current_free && ahead_valid) begin
-        current_side <= ahead_side;
-      end
     end
   end else begin : g_no_side
-    assign queue_side   = '0;
-    assign ahead_side   = '0;
+    assign queue_side = '0;
+    assign ahead_side = '0;
+  end
+
+  // ===========================================================================
+  // Lookups of the row above
+  // ===========================================================================
+
+  // Looked up as a word enters the current stage, a cycle ahead of its
+  // merge. Pixel -1 of the row above is the last above pixel of the word
+  // still in the current stage.
+  logic [5:0]      current_last_above;
+  logic [8:7]      current_counted;
+  logic [8:0][5:0] enter_label;
+  logic [8:0]      enter_counted;
+  logic [3:0]      enter_pick;
+  logic [4:0][5:0] slot_root_d;
+  logic [4:0][5:0] slot_root_q;
+
+  // A word enters while the one before it merges or after it has gone.
+  assign merging = current_valid ? source_valid : 5'd0;
+
+  always_comb begin
+    enter_label[0]   = ahead_word.row_first ? 6'd0 : current_last_above;
+    enter_counted[0] = ~ahead_word.row_first & current_counted[8];
+    for (int i = 0; i < 8; i++) begin
+      enter_label[i + 1]   = ahead_mem[6 * i +: 6];
+      enter_counted[i + 1] = ahead_set[i] & (CORE ? ahead_side.up_core[i] : 1'b1);
+    end
+    enter_pick[0] = enter_counted[0];
+    for (int m = 1; m < 4; m++) begin
+      enter_pick[m] = enter_counted[2 * m] & ~enter_counted[2 * m - 1];
+    end
+  end
+
+  if (CORE) begin : g_look_all
+    logic [8:0][5:0] up_root_d;
+    logic [8:0][5:0] up_root_q;
+
+    always_comb begin
+      for (int p = 0; p < 9; p++) begin
+        up_root_d[p] = follow(table_now[enter_label[p]], held_valid, held_root, held_target);
+      end
+      for (int m = 0; m < 4; m++) begin
+        slot_root_d[m] = follow(enter_pick[m] ? up_root_d[2 * m] : up_root_d[2 * m + 1], merging, root, target);
+      end
+      slot_root_d[4] = follow(up_root_d[8], merging, root, target);
+    end
+
+    always_ff @(posedge clk) begin
+      if (enter) begin
+        up_root_q <= up_root_d;
+      end
+    end
+  end else begin : g_look_slots
+    always_comb begin
+      for (int m = 0; m < 4; m++) begin
+        logic [5:0] label;
+        label          = enter_pick[m] ? enter_label[2 * m] : enter_label[2 * m + 1];
+        slot_root_d[m] = follow(follow(table_now[label], held_valid, held_root, held_target),
+                                merging, root, target);
+      end
+      slot_root_d[4] = follow(follow(table_now[enter_label[8]], held_valid, held_root, held_target),
+                              merging, root, target);
+    end
+  end
+
+  // ===========================================================================
+  // Current word
+  // ===========================================================================
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  side_t      current_side;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    if (enter) begin
+      current_word       <= ahead_word;
+      current_last_above <= ahead_mem[47:42];
+      current_counted    <= enter_counted[8:7];
+      slot_root_q        <= slot_root_d;
+    end
+  end
+
+  if (CORE) begin : g_current_side
+    logic [5:0] edge_dist;
+
+    always_ff @(posedge clk) begin
+      if (enter) begin
+        current_side <= ahead_side;
+        edge_dist    <= ahead_word.row_first ? 6'd0 : current_side.distance_up[47:42];
+      end
+    end
+  end else begin : g_no_current_side
     assign current_side = '0;
   end
 
   // ===========================================================================
-  // Equivalence table and merge
+  // Merge
   // ===========================================================================
 
-  logic [63:0][5:0] table_q;
-  logic [63:0][5:0] table_next;
-  logic [63:0]      in_use;
   logic [63:0]      is_root;
   logic [63:0]      retired;
   logic [63:0]      alloc;
@@ -330,158 +497,169 @@ module tps_labeler #(
   logic             overflow;
   logic             overflow_flag;
   logic [7:0][5:0]  lane_label;
-  logic [9:0][5:0]  above_label;
-  logic [9:0]       above_core;
-  logic [9:0]       above_counted;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0][5:0]  above_dist;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [5:0]       previous_above;
-  logic             previous_above_set;
+  logic             late_counted;
+  logic [4:0][5:0]  slot_root;
   logic             previous_set;
   logic             last_set;
-  logic             previous_core;
-  logic [5:0]       previous_dist;
   logic [5:0]       previous_label;
   logic             left_counted;
+  logic             first_late;
 
-  // neighbours in the row above
+  // The last slot looks up pixel 8 of the row above, held by the look-ahead,
+  // when pixel 7 cannot start a stretch.
+  assign late_counted  = ~current_word.row_last & ahead_set[0] & (CORE ? ahead_side.up_core[0] : 1'b1);
+  assign first_late    = ~(current_counted[8] & ~current_counted[7]);
+  assign left_counted  = ~current_word.row_first & previous_set;
+
   always_comb begin
-    above_label[0] = current_word.row_first ? 6'd0 : previous_above;
-    above_core[0]  = previous_core;
-    above_dist[0]  = current_word.row_first ? 6'd0 : previous_dist;
-    for (int i = 0; i < 8; i++) begin
-      above_label[i + 1] = current_mem[6 * i +: 6];
-      above_core[i + 1]  = current_side.up_core[i];
-      above_dist[i + 1]  = current_side.distance_up[6 * i +: 6];
-    end
-    above_label[9] = current_word.row_last ? 6'd0 : ahead_mem[5:0];
-    above_core[9]  = ahead_side.up_core[0];
-    above_dist[9]  = current_word.row_last ? 6'd0 : ahead_side.distance_up[5:0];
+    slot_root    = slot_root_q;
+    slot_root[4] = first_late ? ahead_first_root : slot_root_q[4];
   end
-
-  // nonzero flags come with the labels, to keep them off the loop
-  always_comb begin
-    logic [9:0] above_set;
-    above_set[0]   = ~current_word.row_first & previous_above_set;
-    above_set[8:1] = current_set;
-    above_set[9]   = ~current_word.row_last & ahead_set[0];
-    for (int p = 0; p < 10; p++) begin
-      above_counted[p] = above_set[p] & (CORE ? above_core[p] : 1'b1);
-    end
-  end
-
-  assign left_counted = ~current_word.row_first & previous_set;
 
   tps_labeler_merge u_merge (
-    .table_q       (table_q),
-    .in_use        (in_use),
-    .mask          (current_word.mask),
-    .above_label   (above_label),
-    .above_counted (above_counted),
-    .left_label    (previous_label),
+    .clk           (clk),
+    .load          (enter),
+    .next_mask     (ahead_word.mask),
+    .next_counted  (enter_counted),
     .left_counted  (left_counted),
+    .late_counted  (late_counted),
+    .in_use        (in_use),
+    .slot_root     (slot_root),
+    .left_label    (previous_label),
     .lane_label    (lane_label),
     .last_set      (last_set),
-    .table_next    (table_next),
+    .source_valid  (source_valid),
+    .root          (root),
+    .target        (target),
     .alloc         (alloc),
-    .retire        (retire),
     .overflow      (overflow)
   );
 
   always_ff @(posedge clk) begin
     if (merge_fire) begin
-      table_q            <= table_next;
-      previous_above     <= current_mem[47:42];
-      previous_above_set <= current_set[7];
-      previous_core      <= current_side.up_core[7];
-      previous_dist      <= current_side.distance_up[47:42];
-      previous_label     <= lane_label[7];
-      previous_set       <= last_set;
+      held_valid     <= source_valid;
+      held_root      <= root;
+      held_target    <= target;
+      previous_label <= lane_label[7];
+      previous_set   <= last_set;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_new <= 1'b0;
+    end else begin
+      held_new <= merge_fire;
+    end
+  end
+
+  // roots retired by the held word
+  always_comb begin
+    retire = '0;
+    for (int j = 0; j < 5; j++) begin
+      if (held_new && held_valid[j] && held_root[j] != held_target[j]) begin
+        retire = retire | (64'd1 << held_root[j]);
+      end
     end
   end
 
   // ===========================================================================
-  // Assignment stage
+  // Mapping stage
   // ===========================================================================
 
-  word_t           labelled_word;
-  logic [7:0][5:0] labelled_label;
+  // Roots of the row above are mapped through the word's own merges here, a
+  // cycle after the merge, while the held pairs are still this word's.
+  word_t           mapped_word;
+  logic [7:0][5:0] mapped_label;
+  word_t           chosen_word;
+  logic [7:0][5:0] chosen_label;
   logic [7:0][5:0] result;
-  logic [63:0]     written_word;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0]      labelled_fg;
-  logic [9:0][5:0] labelled_above;
-  logic [9:0][5:0] labelled_up_dist;
-  logic [7:0][5:0] labelled_dist;
-  logic [5:0]      left_dist;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     if (merge_fire) begin
-      labelled_word  <= current_word;
-      labelled_label <= lane_label;
+      mapped_word  <= current_word;
+      mapped_label <= lane_label;
+    end
+    if (mapped_move) begin
+      chosen_word  <= mapped_word;
+      chosen_label <= mapped_label;
     end
   end
 
   if (CORE) begin : g_assign
-    logic [9:0][5:0] up_label;
-    logic [5:0]      left_label;
+    logic [7:0]       mapped_fg;
+    logic [7:0][5:0]  mapped_dist;
+    logic [9:0][5:0]  mapped_up_dist;
+    logic [9:0][5:0]  mapped_up;
+    logic [9:0][5:0]  up_label;
+    logic [5:0]       left_label;
+    logic [4:0]       chosen_valid_pair;
+    logic [4:0][5:0]  chosen_root;
+    logic [4:0][5:0]  chosen_target;
 
     always_ff @(posedge clk) begin
       if (merge_fire) begin
-        labelled_fg      <= current_side.fg;
-        labelled_above   <= above_label;
-        labelled_up_dist <= above_dist;
-        labelled_dist    <= current_side.distance;
+        mapped_fg         <= current_side.fg;
+        mapped_dist       <= current_side.distance;
+        mapped_up_dist[0] <= g_current_side.edge_dist;
+        mapped_up_dist[9] <= current_word.row_last ? 6'd0 : ahead_side.distance_up[5:0];
+        mapped_up[9]      <= current_word.row_last ? 6'd0 : ahead_first_root;
+        for (int p = 0; p < 9; p++) begin
+          mapped_up[p] <= follow(g_look_all.up_root_q[p], held_valid, held_root, held_target);
+        end
+        for (int i = 0; i < 8; i++) begin
+          mapped_up_dist[i + 1] <= current_side.distance_up[6 * i +: 6];
+        end
       end
-      if (assign_fire) begin
-        left_dist <= labelled_dist[7];
+      if (mapped_move) begin
+        chosen_valid_pair <= held_valid;
+        chosen_root       <= held_root;
+        chosen_target     <= held_target;
       end
     end
 
-    // The table already holds this word's merges, so it maps the row above
-    // and the previous word's last label to their roots after them.
     always_comb begin
       for (int p = 0; p < 10; p++) begin
-        up_label[p] = table_q[labelled_above[p]];
+        up_label[p] = follow(mapped_up[p], held_valid, held_root, held_target);
       end
-      left_label = labelled_word.row_first ? 6'd0 : table_q[lb_label[47:42]];
     end
 
+    // The previous word's last label is a root before this word's merges.
+    assign left_label = chosen_word.row_first ? 6'd0
+                      : follow(lb_label[47:42], chosen_valid_pair, chosen_root, chosen_target);
+
     tps_labeler_assign u_assign (
-      .fg         (labelled_fg),
-      .core       (labelled_word.mask),
-      .core_label (labelled_label),
+      .clk        (clk),
+      .load       (mapped_move),
+      .fire       (assign_fire),
+      .fg         (mapped_fg),
       .up_label   (up_label),
-      .up_dist    (labelled_up_dist),
-      .distance   (labelled_dist),
+      .up_dist    (mapped_up_dist),
+      .distance   (mapped_dist),
+      .core       (chosen_word.mask),
+      .core_label (chosen_label),
       .left_label (left_label),
-      .left_dist  (left_dist),
       .label      (result)
     );
   end else begin : g_no_assign
-    assign labelled_fg      = '0;
-    assign labelled_above   = '0;
-    assign labelled_up_dist = '0;
-    assign labelled_dist    = '0;
-    assign left_dist        = '0;
-    assign result           = labelled_label;
+    assign result = chosen_label;
   end
 
   // ===========================================================================
   // Output and row write
   // ===========================================================================
 
+  logic [63:0] written_word;
+
   always_ff @(posedge clk) begin
     if (assign_fire) begin
-      lb_row         <= labelled_word.row;
-      lb_word        <= labelled_word.word;
-      lb_row_first   <= labelled_word.row_first;
-      lb_row_last    <= labelled_word.row_last;
-      lb_frame_first <= labelled_word.frame_first;
-      lb_frame_last  <= labelled_word.frame_last;
-      lb_mask        <= labelled_word.mask;
+      lb_row         <= chosen_word.row;
+      lb_word        <= chosen_word.word;
+      lb_row_first   <= chosen_word.row_first;
+      lb_row_last    <= chosen_word.row_last;
+      lb_frame_first <= chosen_word.frame_first;
+      lb_frame_last  <= chosen_word.frame_last;
+      lb_mask        <= chosen_word.mask;
       lb_label       <= result;
     end
   end
@@ -523,18 +701,21 @@ module tps_labeler #(
   logic [63:0] released;
 
   // A quarter of the labels is mapped to its root in each step. Labels
-  // written by the row's last word are roots already and are taken directly.
+  // written during the steps are taken directly, because a step may run
+  // before they are written. The first step reads the table without the
+  // last word's merges. Both are safe because a word that retires a root
+  // writes the surviving root itself, and the stale root is no root then.
   always_comb begin
     live_step = '0;
     for (int j = 0; j < 16; j++) begin
       logic [5:0] label;
       label     = {end_step, 4'(j)};
-      live_step = live_step | ({64{written[label]}} & (64'd1 << table_q[label]));
+      live_step = live_step | ({64{written[label]}} & (64'd1 << table_now[label]));
     end
   end
 
-  assign finish   = end_busy & ((end_step == 2'd3) | end_below) & ~labelled_valid & ~mem_wr_en
-                  & (~rs_valid | rs_ready);
+  assign finish   = end_busy & ((end_step == 2'd3) | end_below) & ~mapped_valid & ~chosen_valid
+                  & ~mem_wr_en & (~rs_valid | rs_ready);
   assign live_all = live | live_step;
   assign closed   = in_use & is_root & ~live_all;
   assign released = closed | (in_use & ~is_root & ~written);
@@ -571,10 +752,10 @@ module tps_labeler #(
     end else begin
       if (merge_fire) begin
         in_use        <= in_use | alloc;
-        is_root       <= (is_root & ~retire) | alloc;
-        retired       <= retired | retire;
         overflow_flag <= overflow_flag | overflow;
       end
+      is_root <= (is_root & ~retire) | (merge_fire ? alloc : '0);
+      retired <= retired | retire;
       if (finish) begin
         in_use  <= in_use & ~released;
         is_root <= is_root & ~released;
@@ -616,7 +797,7 @@ module tps_labeler #(
       rs_released   <= released;
       rs_overflow   <= overflow_flag;
       for (int l = 0; l < 64; l++) begin
-        rs_root[6 * l +: 6] <= in_use[l] ? table_q[l] : 6'd0;
+        rs_root[6 * l +: 6] <= in_use[l] ? table_now[l] : 6'd0;
       end
     end
   end

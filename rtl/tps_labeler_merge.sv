@@ -1,57 +1,32 @@
 // ---------------------------------------------------------------------------
-// tps_labeler_merge.sv : runs, groups and table update of one word
+// tps_labeler_merge.sv : runs, groups and labels of one word
 // ---------------------------------------------------------------------------
 
 module tps_labeler_merge (
-  input  logic [63:0][5:0] table_q,
-  input  logic [63:0]      in_use,
-  input  logic [7:0]       mask,
-  input  logic [9:0][5:0]  above_label,
-  input  logic [9:0]       above_counted,
-  input  logic [5:0]       left_label,
+  input  logic             clk,
+  input  logic             load,
+  input  logic [7:0]       next_mask,
+  input  logic [8:0]       next_counted,
   input  logic             left_counted,
+  input  logic             late_counted,
+  input  logic [63:0]      in_use,
+  input  logic [4:0][5:0]  slot_root,
+  input  logic [5:0]       left_label,
   output logic [7:0][5:0]  lane_label,
   output logic             last_set,
-  output logic [63:0][5:0] table_next,
+  output logic [4:0]       source_valid,
+  output logic [4:0][5:0]  root,
+  output logic [4:0][5:0]  target,
   output logic [63:0]      alloc,
-  output logic [63:0]      retire,
   output logic             overflow
 );
 
-  function automatic logic [63:0] decode(input logic [5:0] value);
-    return 64'd1 << value;
+  function automatic int slot_of(input int index);
+    return (index <= 2) ? 0 : (index - 1) / 2;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Runs
-  // ---------------------------------------------------------------------------
-
-  logic [7:0]       run_start;
-  logic [7:0][1:0]  run_of_lane;
-  logic [3:0][7:0]  run_lanes;
-  logic [3:0]       run_exists;
-
-  always_comb begin
-    logic [2:0] count;
-    count = '0;
-    for (int i = 0; i < 8; i++) begin
-      run_start[i]   = mask[i] & ((i == 0) ? 1'b1 : ~mask[i - 1]);
-      count          = count + 3'(run_start[i]);
-      run_of_lane[i] = 2'(count - 3'd1);
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      for (int i = 0; i < 8; i++) begin
-        run_lanes[k][i] = mask[i] & (run_of_lane[i] == 2'(k));
-      end
-      run_exists[k] = |run_lanes[k];
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Sources
+  // Runs and stretches of the next word
   // ---------------------------------------------------------------------------
 
   // Index 0 is the left neighbour and index p + 1 the pixel p - 1 of the row
@@ -59,36 +34,50 @@ module tps_labeler_merge (
   // so each stretch of them is looked up once, through its first pixel. Two
   // stretches never start in the same slot (the left neighbour with pixels
   // -1 and 0, then pixels 1 and 2, and so on), so five lookups cover a word.
-  logic [10:0]        counted;
-  logic [10:0][5:0]   label_at;
-  logic [10:0][3:0]   touch_at;
-  logic [10:0]        source;
-  logic [4:0][5:0]    source_label;
-  logic [4:0]         source_valid;
-  logic [4:0][4:0]    owner;
-  logic [3:0][4:0]    touch;
-  logic [3:0]         has_root;
-
-  function automatic int slot_of(input int index);
-    return (index <= 2) ? 0 : (index - 1) / 2;
-  endfunction
+  //
+  // This part is built a cycle ahead, while the word enters, without the
+  // left neighbour and pixel 8 above, which are known only in the merge
+  // cycle. Neither can move another stretch to a different slot, so each
+  // adds a single term there.
+  logic [7:0]       run_start;
+  logic [7:0][1:0]  run_of_lane;
+  logic [3:0][7:0]  run_lanes;
+  logic [3:0]       run_exists;
+  logic [10:0]      counted;
+  logic [10:0][3:0] touch_at;
+  logic [10:0]      source;
+  logic [4:0]       early_valid;
+  logic [4:0][4:0]  owner;
+  logic [3:0][4:0]  early_touch;
 
   always_comb begin
-    counted[0]  = left_counted & mask[0];
-    label_at[0] = left_label;
-    touch_at[0] = 4'b0001;
-    for (int p = 0; p < 10; p++) begin
-      counted[p + 1]  = above_counted[p];
-      label_at[p + 1] = above_label[p];
+    logic [2:0] count;
+    count = '0;
+    for (int i = 0; i < 8; i++) begin
+      run_start[i]   = next_mask[i] & ((i == 0) ? 1'b1 : ~next_mask[i - 1]);
+      count          = count + 3'(run_start[i]);
+      run_of_lane[i] = 2'(count - 3'd1);
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        run_lanes[k][i] = next_mask[i] & (run_of_lane[i] == 2'(k));
+      end
+      run_exists[k] = |run_lanes[k];
+    end
+  end
+
+  always_comb begin
+    counted = {1'b0, next_counted, 1'b0};
+    for (int p = 0; p < 11; p++) begin
       for (int k = 0; k < 4; k++) begin
         logic near;
         near = 1'b0;
         for (int i = 0; i < 8; i++) begin
-          if (i >= p - 2 && i <= p) begin
+          if (i >= p - 3 && i <= p - 1) begin
             near = near | run_lanes[k][i];
           end
         end
-        touch_at[p + 1][k] = near;
+        touch_at[p][k] = near;
       end
     end
   end
@@ -100,11 +89,9 @@ module tps_labeler_merge (
     for (int i = 3; i < 11; i++) begin
       source[i] = counted[i] & ~counted[i - 1];
     end
-    source_label = '0;
-    source_valid = '0;
+    early_valid = '0;
     for (int i = 0; i < 11; i++) begin
-      source_label[slot_of(i)] = source_label[slot_of(i)] | ({6{source[i]}} & label_at[i]);
-      source_valid[slot_of(i)] = source_valid[slot_of(i)] | source[i];
+      early_valid[slot_of(i)] = early_valid[slot_of(i)] | source[i];
     end
   end
 
@@ -113,24 +100,74 @@ module tps_labeler_merge (
     for (int q = 0; q < 5; q++) begin
       for (int m = 0; m < 5; m++) begin
         logic latest;
-        latest = (m <= q) & source_valid[m];
+        latest = (m <= q) & early_valid[m];
         for (int t = 0; t < 5; t++) begin
           if (t > m && t <= q) begin
-            latest = latest & ~source_valid[t];
+            latest = latest & ~early_valid[t];
           end
         end
         owner[q][m] = latest;
       end
     end
-    touch = '0;
+    early_touch = '0;
     for (int i = 0; i < 11; i++) begin
       for (int m = 0; m < 5; m++) begin
         for (int k = 0; k < 4; k++) begin
-          touch[k][m] = touch[k][m] | (counted[i] & owner[slot_of(i)][m] & touch_at[i][k]);
+          early_touch[k][m] = early_touch[k][m] | (counted[i] & owner[slot_of(i)][m] & touch_at[i][k]);
         end
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage register
+  // ---------------------------------------------------------------------------
+
+  logic [7:0]      mask;
+  logic [7:0][1:0] lane_run;
+  logic [3:0]      run_found;
+  logic [3:0]      last_run;
+  logic            above_last;
+  logic [4:0]      stretch_valid;
+  logic [3:0][4:0] stretch_touch;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      mask          <= next_mask;
+      lane_run      <= run_of_lane;
+      run_found     <= run_exists;
+      for (int k = 0; k < 4; k++) begin
+        last_run[k] <= run_lanes[k][7];
+      end
+      above_last    <= next_counted[8];
+      stretch_valid <= early_valid;
+      stretch_touch <= early_touch;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sources of the merge cycle
+  // ---------------------------------------------------------------------------
+
+  // The left neighbour joins run 0 through slot 0. Pixel 8 above starts a
+  // stretch in slot 4 only when pixel 7 is not counted, and then touches
+  // only the run at lane 7.
+  logic            left_source;
+  logic            late_source;
+  logic [3:0][4:0] touch;
+  logic [3:0]      has_root;
+
+  assign left_source = left_counted & mask[0];
+  assign late_source = late_counted & ~above_last;
+
+  always_comb begin
+    source_valid    = stretch_valid;
+    source_valid[0] = stretch_valid[0] | left_source;
+    source_valid[4] = stretch_valid[4] | late_source;
+    touch           = stretch_touch;
+    touch[0][0]     = stretch_touch[0][0] | left_source;
     for (int k = 0; k < 4; k++) begin
+      touch[k][4] = stretch_touch[k][4] | (late_source & last_run[k]);
       has_root[k] = |touch[k];
     end
   end
@@ -139,19 +176,16 @@ module tps_labeler_merge (
   // Roots and groups
   // ---------------------------------------------------------------------------
 
-  logic [4:0][5:0]  root;
   logic [4:0][4:0]  same;
   logic [4:0][4:0]  less;
   logic [4:0][4:0]  link;
   logic [4:0][4:0]  joined;
-  logic [4:0][5:0]  target;
-  logic [4:0]       retiring;
   logic [3:0][5:0]  group_label;
 
+  // The previous word's last label is a root already.
   always_comb begin
-    for (int j = 0; j < 5; j++) begin
-      root[j] = table_q[source_label[j]];
-    end
+    root    = slot_root;
+    root[0] = left_source ? left_label : slot_root[0];
     for (int j = 0; j < 5; j++) begin
       for (int m = 0; m < 5; m++) begin
         same[j][m] = (root[j] == root[m]) & source_valid[j] & source_valid[m];
@@ -193,8 +227,7 @@ module tps_labeler_merge (
   // smallest root among the joined sources
   always_comb begin
     for (int j = 0; j < 5; j++) begin
-      target[j]   = '0;
-      retiring[j] = 1'b0;
+      target[j] = '0;
       for (int m = 0; m < 5; m++) begin
         logic smallest;
         smallest = joined[j][m];
@@ -205,8 +238,7 @@ module tps_labeler_merge (
             smallest = smallest & (~joined[j][t] | less[m][t] | same[m][t]);
           end
         end
-        target[j]   = target[j] | ({6{smallest}} & root[m]);
-        retiring[j] = retiring[j] | (joined[j][m] & less[m][j]);
+        target[j] = target[j] | ({6{smallest}} & root[m]);
       end
     end
   end
@@ -249,7 +281,7 @@ module tps_labeler_merge (
     alloc    = '0;
     overflow = 1'b0;
     for (int k = 0; k < 4; k++) begin
-      rootless[k] = run_exists[k] & ~has_root[k];
+      rootless[k] = run_found[k] & ~has_root[k];
       run_set[k]  = has_root[k];
       if (rootless[k]) begin
         run_set[k]   = free_found[order];
@@ -265,43 +297,9 @@ module tps_labeler_merge (
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      lane_label[i] = mask[i] ? run_label[run_of_lane[i]] : 6'd0;
+      lane_label[i] = mask[i] ? run_label[lane_run[i]] : 6'd0;
     end
-    last_set = mask[7] & run_set[run_of_lane[7]];
-  end
-
-  // ---------------------------------------------------------------------------
-  // Table update
-  // ---------------------------------------------------------------------------
-
-  always_comb begin
-    retire = '0;
-    for (int j = 0; j < 5; j++) begin
-      retire = retire | ({64{retiring[j]}} & decode(root[j]));
-    end
-  end
-
-  always_comb begin
-    table_next[0] = '0;
-    for (int e = 1; e < 64; e++) begin
-      logic [5:0] moved;
-      logic       hit;
-      moved = '0;
-      hit   = 1'b0;
-      for (int j = 0; j < 5; j++) begin
-        if (source_valid[j] && table_q[e] == root[j]) begin
-          moved = moved | target[j];
-          hit   = 1'b1;
-        end
-      end
-      if (alloc[e]) begin
-        table_next[e] = 6'(e);
-      end else if (hit) begin
-        table_next[e] = moved;
-      end else begin
-        table_next[e] = table_q[e];
-      end
-    end
+    last_set = mask[7] & run_set[lane_run[7]];
   end
 
 endmodule
