@@ -286,9 +286,9 @@ module tps_labeler #(
   // ===========================================================================
 
   // The table takes the merges of a word one cycle after the word, from the
-  // held roots and targets. Every lookup follows the held pairs, so it sees
-  // the table with those merges already made. Following them again later
-  // changes nothing, because a target never retires in its own word.
+  // held roots and targets. Lookups read the table's next state, so they see
+  // those merges already made. Following the held pairs again later changes
+  // nothing, because a target never retires in its own word.
   //
   // The roots that the next merge compares are registered with every merge
   // made so far. A lookup that lands in the cycle of a merge therefore also
@@ -297,6 +297,7 @@ module tps_labeler #(
   logic [63:1][5:0] table_q;
   logic [63:0][5:0] table_now;
   logic [63:1][5:0] table_d;
+  logic [63:0][5:0] table_next;
   logic [4:0]       held_valid;
   logic [4:0][5:0]  held_root;
   logic [4:0][5:0]  held_target;
@@ -324,7 +325,8 @@ module tps_labeler #(
     return hit ? moved : label;
   endfunction
 
-  assign table_now = {table_q, 6'd0};
+  assign table_now  = {table_q, 6'd0};
+  assign table_next = {table_d, 6'd0};
 
   // Free entries point to themselves, so a new label needs no write.
   always_comb begin
@@ -365,8 +367,7 @@ module tps_labeler #(
     if (take) begin
       ahead_word       <= queue_word[3];
       ahead_mem        <= (queue_word[3].row == 0) ? '0 : ahead_read;
-      ahead_first_root <= follow(follow(table_now[ahead_first], held_valid, held_root, held_target),
-                                 merge_fire ? source_valid : 5'd0, root, target);
+      ahead_first_root <= follow(table_next[ahead_first], merge_fire ? source_valid : 5'd0, root, target);
       for (int i = 0; i < 8; i++) begin
         ahead_set[i] <= (queue_word[3].row != 0) && (ahead_read[6 * i +: 6] != 0);
       end
@@ -430,12 +431,12 @@ module tps_labeler #(
 
     always_comb begin
       for (int p = 0; p < 9; p++) begin
-        up_root_d[p] = follow(table_now[enter_label[p]], held_valid, held_root, held_target);
+        up_root_d[p] = follow(table_next[enter_label[p]], merging, root, target);
       end
       for (int m = 0; m < 4; m++) begin
-        slot_root_d[m] = follow(enter_pick[m] ? up_root_d[2 * m] : up_root_d[2 * m + 1], merging, root, target);
+        slot_root_d[m] = enter_pick[m] ? up_root_d[2 * m] : up_root_d[2 * m + 1];
       end
-      slot_root_d[4] = follow(up_root_d[8], merging, root, target);
+      slot_root_d[4] = up_root_d[8];
     end
 
     always_ff @(posedge clk) begin
@@ -448,11 +449,9 @@ module tps_labeler #(
       for (int m = 0; m < 4; m++) begin
         logic [5:0] label;
         label          = enter_pick[m] ? enter_label[2 * m] : enter_label[2 * m + 1];
-        slot_root_d[m] = follow(follow(table_now[label], held_valid, held_root, held_target),
-                                merging, root, target);
+        slot_root_d[m] = follow(table_next[label], merging, root, target);
       end
-      slot_root_d[4] = follow(follow(table_now[enter_label[8]], held_valid, held_root, held_target),
-                              merging, root, target);
+      slot_root_d[4] = follow(table_next[enter_label[8]], merging, root, target);
     end
   end
 
@@ -605,7 +604,7 @@ module tps_labeler #(
         mapped_up_dist[9] <= current_word.row_last ? 6'd0 : ahead_side.distance_up[5:0];
         mapped_up[9]      <= current_word.row_last ? 6'd0 : ahead_first_root;
         for (int p = 0; p < 9; p++) begin
-          mapped_up[p] <= follow(g_look_all.up_root_q[p], held_valid, held_root, held_target);
+          mapped_up[p] <= g_look_all.up_root_q[p];
         end
         for (int i = 0; i < 8; i++) begin
           mapped_up_dist[i + 1] <= current_side.distance_up[6 * i +: 6];
