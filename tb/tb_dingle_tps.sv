@@ -1487,7 +1487,10 @@ module tb_dingle_tps;
       "reset_both": test_reset_both();
       "regions":   run_case("regions");
       "overflow":  run_case("overflow");
-      "rowend":    run_case("rowend");
+      "rowend": begin
+        run_case("rowend");
+        run_case("tangle");
+      end
       "review":    test_review();
       "registers": test_registers();
       default:     fail($sformatf("unknown test %s", test_name));

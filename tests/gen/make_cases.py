@@ -295,6 +295,18 @@ def case_dented():
     return case
 
 
+def case_tangle():
+    case = Case("tangle", 1012)
+    for depth in (0, 2, 5, 9):
+        scene = Scene(128, 40, plane=(0, 0, 120))
+        for _ in range(70):
+            width, height = case.rng.randint(3, 14), case.rng.randint(3, 10)
+            scene.box(case.rng.randint(0, 127 - width), case.rng.randint(0, 39 - height),
+                      width, height, case.rng.randint(200, 900), radius=case.rng.randint(0, 2))
+        case.frame(scene, depth=depth)
+    return case
+
+
 def case_minimum():
     case = Case("minimum", 1011)
     for width, height in ((16, 1), (16, 3), (1024, 1)):
@@ -306,7 +318,7 @@ def case_minimum():
 
 CASES = [case_workload, case_single, case_b2b, case_neck, case_recycle,
          case_regions, case_overflow, case_rowend, case_framing, case_dented,
-         case_minimum]
+         case_minimum, case_tangle]
 
 
 def main():
