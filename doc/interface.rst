@@ -69,12 +69,12 @@ A beat carries eight consecutive pixels of one row. Lane i holds the pixel at
 x = 8w + i, where w is the beat's index in the row. The field layout is given
 below. Bits 15 to 12 of every lane are ignored.
 
-==============  ==========================================
-Bits            Content
-==============  ==========================================
-16i+11 : 16i    height of lane i, unsigned 12 bits
-16i+15 : 16i+12 ignored
-==============  ==========================================
+================  ==========================================
+Bits              Content
+================  ==========================================
+16i+11 : 16i      height of lane i, unsigned 12 bits
+16i+15 : 16i+12   ignored
+================  ==========================================
 
 A row has WIDTH/8 beats and a frame has HEIGHT rows (section 6). hs_tuser is
 asserted on the first beat of a frame and hs_tlast on the last beat of every

@@ -170,6 +170,22 @@ A region that merges keeps one label on the pixels that follow, but the
 pixels before the merge keep their own labels. Each label gives its own
 descriptor, and the merge records tell which labels form one region.
 
+2.6 Limit of the split rule
+---------------------------
+
+A pixel can only be given to a core at or above its row, because a core
+that starts k rows lower is known only when row y + k + 9 has arrived, after
+the pixel's labels have left. Looking down would need about 64 kbit for nine
+more rows of core labels and foreground state, which no macro of the block
+has room for. Pixels of a parcel above the top of its own core therefore go
+to a core of the parcel above, where the two touch, or keep label 0.
+
+The reference model measures the effect on the sustained workload against an
+ideal assignment to the nearest core within the band, by chamfer distance
+inside the pixel's foreground component. On the two frames of the workload
+case, 22,450 of 608,003 foreground pixels (3.69%) are assigned differently,
+and 20,601 of those keep label 0. The limit is listed as open.
+
 3 Frames
 ========
 
@@ -213,6 +229,67 @@ ds\_, ls\_  splitter and labelers, out  output beats
 Every word carries its row and word index and the flags row_first, row_last,
 frame_first and frame_last. Rows from H onwards in the sl\_ and mk\_ streams
 are outside the image and carry background.
+
+4.1 Schedules
+-------------
+
+The line buffer holds the belt-relative heights of two rows in two sets of
+three macros (u_line_ram_0 to 2 and 3 to 5). Macro k of a set holds bits
+32k + 31 to 32k of the 96-bit word. The accesses for word w of slot y are
+given below. Every access uses address w.
+
+=================  ====  ======================================================
+Macros             Port  Access
+=================  ====  ======================================================
+set y mod 2        a     read row y - 2, one cycle before it is overwritten
+set y mod 2        b     write row y
+set (y + 1) mod 2  a     read row y - 1
+set (y + 1) mod 2  b     free, reserved for the barrier ring
+=================  ====  ======================================================
+
+The band keeps mask words of six rows in three macros and the distance row in
+two. For mask row t in row slot s (the row count modulo 6, counted across
+frames), the five accesses of a word are given below. Each macro sees one
+access per cycle, and an assertion in the RTL checks it in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Access
+     - Data
+     - Address
+   * - u_band_ram_(s mod 3)
+     - write
+     - masks of rows t - 5 to t
+     - w, plus 128 if s >= 3
+   * - u_band_ram_(((s + 5) mod 6) mod 3)
+     - read
+     - masks of rows t - 6 to t - 1
+     - w, plus 128 if (s + 5) mod 6 >= 3
+   * - u_band_ram_(((s + 1) mod 6) mod 3)
+     - read
+     - masks of rows t - 10 to t - 5
+     - w, plus 128 if (s + 1) mod 6 >= 3
+   * - u_band_ram_(3 + t mod 2)
+     - read
+     - d(t - 10)
+     - w
+   * - u_band_ram_(3 + (t + 1) mod 2)
+     - write
+     - d(t - 9)
+     - w
+
+The distance write comes 14 stages after the mask reads. Four background
+words inserted after each row flush the 21-pixel look-ahead and keep the bank
+roles of neighbouring rows apart, so the distance unit's row gap is four
+cycles. The labelers take four cycles of row-end work (five after row H),
+and their gaps overlap with the distance unit's.
+
+The label memory holds the row above at addresses 0 to 127. Port a reads the
+word ahead of the one being labelled, and port b writes the labelled word.
+The region table takes one read and one write for each split label seen in a
+row, during the next row, and one read for each released label.
 
 5 Memory budget
 ===============
