@@ -484,6 +484,7 @@ module dingle_tps (
   tps_splitter u_splitter (
     .clk              (pix_clk),
     .rst_n            (pix_reset_n),
+    .test_mode        (test_mode),
     .lb_valid         (fg_lb_valid && label_in_ready),
     .lb_ready         (sp_lb_ready),
     .lb_row           (lb_row),

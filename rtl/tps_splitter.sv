@@ -7,6 +7,7 @@ module tps_splitter
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // labelled words
   input  logic         lb_valid,
@@ -226,12 +227,10 @@ module tps_splitter
   logic [COORD_BITS-1:0] merge_row;
   logic                  merge_frame_last;
 
-  // The unit has no scan port, so test_enable is tied low here and must be
-  // driven from scan_en when the chains are stitched.
   tps_clock_gate u_merge_gate (
     .clk         (clk),
     .enable      (bank_copy),
-    .test_enable (1'b0),
+    .test_enable (test_mode),
     .gated_clk   (merge_clk)
   );
 

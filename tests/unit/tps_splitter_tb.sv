@@ -59,6 +59,11 @@ module tps_splitter_tb;
   logic [15:0]  frames_completed;
   logic [2:0]   frame_flags;
 
+  // functional mode: clock gates follow their enables
+  logic test_mode;
+
+  assign test_mode = 1'b0;
+
   tps_splitter dut (.*);
 
   // ===========================================================================
