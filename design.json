@@ -88,8 +88,7 @@
   "flow": {
     "config": "flow/dingle_tps/config.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -297,13 +297,23 @@ def case_dented():
 
 def case_tangle():
     case = Case("tangle", 1012)
-    for depth in (0, 2, 5, 9):
-        scene = Scene(128, 40, plane=(0, 0, 120))
-        for _ in range(70):
-            width, height = case.rng.randint(3, 14), case.rng.randint(3, 10)
-            scene.box(case.rng.randint(0, 127 - width), case.rng.randint(0, 39 - height),
-                      width, height, case.rng.randint(200, 900), radius=case.rng.randint(0, 2))
+    for depth, count in ((0, 70), (2, 70), (1, 190), (4, 190)):
+        width = 128 if count < 100 else 256
+        scene = Scene(width, 40, plane=(0, 0, 120))
+        for _ in range(count):
+            box_width, box_height = case.rng.randint(3, 14), case.rng.randint(3, 10)
+            scene.box(case.rng.randint(0, width - 1 - box_width),
+                      case.rng.randint(0, 39 - box_height), box_width, box_height,
+                      case.rng.randint(200, 900), radius=case.rng.randint(0, 2))
         case.frame(scene, depth=depth)
+
+    # sixty posts open at once, then joined in pairs, so high labels retire
+    scene = Scene(512, 24, plane=(0, 0, 120))
+    for post in range(60):
+        scene.box(2 + 8 * post, 2, 5, 8, 600)
+        if post % 2:
+            scene.box(2 + 8 * (post - 1), 10, 13, 4, 600)
+    case.frame(scene, depth=0)
     return case
 
 
