@@ -36,7 +36,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Build
 # ----------------------------------------------------------------------------
 
-synthesize -effort medium
+synthesize -effort high
 
 file mkdir $reports
 report_results
