@@ -44,7 +44,6 @@ puts [format "die %.2f x %.2f um, core %.2f x %.2f um, %d rows" \
 # Macros
 # ----------------------------------------------------------------------------
 
-# Macros of each group, ordered by the number in their instance path
 foreach {group master_pattern inst_pattern} $macro_groups {
     set found {}
     foreach inst [$block getInsts] {
@@ -52,7 +51,7 @@ foreach {group master_pattern inst_pattern} $macro_groups {
         if {![string match $master_pattern [[$inst getMaster] getName]]} continue
         if {![string match $inst_pattern [$inst getName]]} continue
         set number 0
-        regexp {_(\d+)\.u_macro$} [$inst getName] -> number
+        regexp {(\d+)\D*$} [$inst getName] -> number
         lappend found [list $number $inst]
     }
     if {![llength $found]} { error "no macro matches $group ($master_pattern, $inst_pattern)" }
@@ -76,7 +75,7 @@ proc column_items {column} {
     return $items
 }
 
-proc pins_face {orient} { expr {$orient eq "MX" ? "north" : "south"} }
+proc pins_face {orient} { expr {$orient in {MX FS} ? "north" : "south"} }
 
 proc gap_kind {lower upper} {
     if {$lower ne "" && [pins_face $lower] eq "north"} { return channel }
@@ -308,5 +307,33 @@ set fence_lx [snap [expr {$corridor_x - $pt_fence_width / 2}] $site_width]
 set fence_ux [expr {$fence_lx + $pt_fence_width}]
 fence pt_north $fence_lx [expr {$core_uy - $pt_fence_height}] $fence_ux $core_uy $first_stage
 fence pt_south $fence_lx $core_ly $fence_ux [expr {$core_ly + $pt_fence_height}] $second_stage
+
+# ----------------------------------------------------------------------------
+# SRAM capture fences
+# ----------------------------------------------------------------------------
+
+# An SRAM's read access takes 5.3 to 5.6 ns of the 6.45 ns pix_clk period at
+# the slow corner, so the registers that capture its outputs are fenced in a
+# strip just beyond the halo in front of its pins.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set captures {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lappend captures {*}[registers_behind [$iterm getNet] load]
+    }
+    if {![llength $captures]} continue
+    set box [$inst getBBox]
+    set lx [expr {[$box xMin] / double($dbu)}]
+    set ux [expr {[$box xMax] / double($dbu)}]
+    if {[pins_face [$inst getOrient]] eq "north"} {
+        set ly [expr {ceil(([$box yMax] / double($dbu) + $macro_halo - $core_ly) / $row_height) * $row_height + $core_ly}]
+        set uy [expr {$ly + $capture_rows * $row_height}]
+    } else {
+        set uy [expr {floor(([$box yMin] / double($dbu) - $macro_halo - $core_ly) / $row_height) * $row_height + $core_ly}]
+        set ly [expr {$uy - $capture_rows * $row_height}]
+    }
+    fence "capture_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]" $lx $ly $ux $uy $captures
+}
 
 save_stage floorplan

@@ -49,15 +49,25 @@ proc scan_flop_clocks {block clocks} {
 # Synchroniser stages
 # ----------------------------------------------------------------------------
 
+# The register behind a net, through the buffers that placement may have added
+proc register_driving {net} {
+    while {$net ne "NULL"} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} { return "NULL" }
+        if {[is_scan_flop $driver]} { return $driver }
+        if {![string match *_buf_* [[$driver getMaster] getName]]} { return "NULL" }
+        set net [[$driver getFirstInput] getNet]
+    }
+    return "NULL"
+}
+
 # Synchroniser flops are chained as units, each stage right before the next,
 # so a first stage never ends a chain and its output reaches only its own
 # second stage.
 proc stitch_units {block flops pattern} {
-    set by_q [dict create]
-    foreach inst $flops {
-        set q [[$inst findITerm Q] getNet]
-        if {$q ne "NULL"} { dict set by_q [$q getName] $inst }
-    }
     set groups [dict create]
     set units {}
     foreach inst $flops {
@@ -71,13 +81,10 @@ proc stitch_units {block flops pattern} {
         set next [dict create]
         set followers {}
         foreach inst $members {
-            set d [[$inst findITerm D] getNet]
-            if {$d ne "NULL" && [dict exists $by_q [$d getName]]} {
-                set source [dict get $by_q [$d getName]]
-                if {$source in $members} {
-                    dict set next [$source getName] $inst
-                    lappend followers $inst
-                }
+            set source [register_driving [[$inst findITerm D] getNet]]
+            if {$source ne "NULL" && $source in $members} {
+                dict set next [$source getName] $inst
+                lappend followers $inst
             }
         }
         foreach inst $members {

@@ -86,6 +86,28 @@ proc clock_slacks {clock} {
     list [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]
 }
 
+# Failing setup ends by unit, the first part of the end's instance path
+proc report_units {file} {
+    set worst [dict create]
+    set count [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+        set pin [$path endpoint]
+        set name [get_full_name $pin]
+        set unit "(ports)"
+        if {[string first / $name] > 0} { set unit "(top level)" }
+        if {[string first . $name] > 0} { regsub {[.\[].*$} $name "" unit }
+        set slack [sta::time_sta_ui [$path slack]]
+        if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} { dict set worst $unit $slack }
+        dict incr count $unit
+    }
+    set out [open $file w]
+    puts $out [format "%-20s %10s %8s" unit "wns (ns)" ends]
+    foreach unit [lsort [dict keys $worst]] {
+        puts $out [format "%-20s %10.3f %8d" $unit [dict get $worst $unit] [dict get $count $unit]]
+    }
+    close $out
+}
+
 proc report_stage {name} {
     global build
     set reports $build/reports
@@ -93,6 +115,7 @@ proc report_stage {name} {
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/${name}_setup.rpt
     report_checks -path_delay min -group_path_count 5 > $reports/${name}_hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_drv.rpt
+    report_units $reports/${name}_units.rpt
     foreach clock {pix_clk fab_clk} {
         lassign [clock_slacks $clock] wns tns
         if {$wns eq "-"} {

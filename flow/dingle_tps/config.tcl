@@ -31,7 +31,7 @@ set row_height  3.78
 # ----------------------------------------------------------------------------
 
 # Die of 1.5 to 1; the core sits 10 um inside it on every side.
-set die_height   1960.0
+set die_height   2064.0
 set die_width    [expr {1.5 * $die_height}]
 set core_margin  10.0
 
@@ -41,11 +41,12 @@ set core_margin  10.0
 
 set macro_halo 40.0
 
-# Macro groups, found by master and instance name: group master instance
+# Macro groups, found by master and instance name: group master instance.
+# Macros of a group are ordered by the last number in their path.
 set macro_groups {
     line   RM_IHPSG13_2P_256x32_* *u_front_end.u_line_ram_*.u_macro
     band   RM_IHPSG13_1P_256x48_* *u_distance.u_band_ram_*.u_macro
-    label  RM_IHPSG13_2P_256x32_* u_label_ram_*.u_macro
+    label  RM_IHPSG13_2P_256x32_* *label_ram*.u_macro
     region RM_IHPSG13_1P_64x64_*  *u_splitter.u_region_ram.u_macro
 }
 
@@ -56,6 +57,9 @@ set macro_columns {
     middle {band:0:MX  band:1:R0  band:2:MX  band:3:R0  band:4:MX}
     east   {label:0:MX label:1:R0 label:2:MX region:0:R0}
 }
+
+# Rows of the strip that holds an SRAM's output registers
+set capture_rows 4
 
 # Logic strip kept below the line buffer for the AHB slave and its pins
 set west_south_strip 150.0
