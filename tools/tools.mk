@@ -12,3 +12,13 @@ PNR_TOOL       := laypnr
 PNR             = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
 TOOL_FILES     := tools/tools.mk $(SYNTH_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# The check scripts fill in {files} with their file list and {top} with the
+# testbench module.
+SIM_TOOL       := poppy
+SIM_THREADS    ?= 4
+SIM             = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) -f {files} --top {top}
