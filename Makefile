@@ -131,3 +131,22 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def -j 4 --out $(BUILD)/signoff/early
 
 ci: lint model-test cases-check function mutants grt check-floorplan early
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset checks
+# ----------------------------------------------------------------------------
+
+NETLIST        ?= $(FLOW_BUILD)/place.v
+CHAINS         ?= $(FLOW_BUILD)/scan_chains.txt
+XCHECK_OUTPUTS ?=
+
+.PHONY: scan-sim xcheck
+
+scan-sim:
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --models $(KIT_MODELS) \
+	    --simulator '$(SIM)' --work $(BUILD)/scan
+
+xcheck:
+	@test -n "$(RTL_FILES)" || { echo "xcheck: no RTL files in design.json" >&2; exit 1; }
+	python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --models $(KIT_MODELS) \
+	    --simulator '$(SIM)' --work $(BUILD)/xcheck $(if $(XCHECK_OUTPUTS),--outputs $(XCHECK_OUTPUTS))
