@@ -103,9 +103,12 @@ module tps_stream_out #(
     assign store[entry] = '0;
   end
 
-  // output register
-  always_ff @(posedge clk) begin
-    if (pop) begin
+  // Reset the output register so that the sideband (tlast, tuser) is known
+  // from reset on, although tvalid is low until the first word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else if (pop) begin
       out_data <= store[read_index];
     end else if (bypass) begin
       out_data <= in_data;

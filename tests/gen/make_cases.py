@@ -308,12 +308,22 @@ def case_tangle():
         case.frame(scene, depth=depth)
 
     # sixty posts open at once, then joined in pairs, so high labels retire
-    scene = Scene(512, 24, plane=(0, 0, 120))
-    for post in range(60):
-        scene.box(2 + 8 * post, 2, 5, 8, 600)
-        if post % 2:
-            scene.box(2 + 8 * (post - 1), 10, 13, 4, 600)
-    case.frame(scene, depth=0)
+    for first in (1, 2):
+        scene = Scene(512, 24, plane=(0, 0, 120))
+        for post in range(61):
+            scene.box(2 + 8 * post, 2, 5, 8, 600)
+            if post >= first and (post - first) % 2 == 1:
+                scene.box(2 + 8 * (post - 1), 10, 13, 4, 600)
+        case.frame(scene, depth=0)
+
+    # pairs of overlapping squares whose waist leaves a one-pixel gap in the cores
+    scene = Scene(256, 48, plane=(0, 0, 120))
+    for pair in range(11):
+        x0, y0 = 3 + 23 * pair, 4 + 20 * (pair % 2)
+        scene.box(x0, y0, 12, 12, 700)
+        scene.box(x0 + 10 + pair % 3, y0 + 3 + pair % 4, 12, 12, 700)
+    case.frame(scene, depth=3)
+    case.frame(scene, depth=4)
     return case
 
 
