@@ -130,7 +130,7 @@ mutants:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def -j 4 --out $(BUILD)/signoff/early
 
-ci: lint model-test cases-check function mutants grt check-floorplan early
+ci: lint model-test cases-check xcheck function mutants grt check-floorplan scan-sim early
 
 # ----------------------------------------------------------------------------
 # Scan shift and reset checks
@@ -142,7 +142,7 @@ XCHECK_OUTPUTS ?=
 
 .PHONY: scan-sim xcheck
 
-scan-sim:
+scan-sim: place
 	python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --models $(KIT_MODELS) \
 	    --simulator '$(SIM)' --work $(BUILD)/scan
 
