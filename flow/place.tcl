@@ -59,7 +59,7 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
