@@ -1,0 +1,33 @@
+.. ===========================================================================
+.. README.rst : table of runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+Each run that decided something is listed below with the stage it reached.
+Slacks are at the slow corner (1.08 V, 125 C) with 5% OCV. The records beside
+this file give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage
+     - WNS pix / fab (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - mutants_tangle
+     - edd5655
+     - bench, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
