@@ -368,3 +368,50 @@ stitches eight chains by placement: chains 0 to 6 on pix_clk and chain 7 on
 fab_clk. No chain crosses a clock domain, and none ends on the first stage of
 a synchroniser. scan_en drives the scan enables through a buffer tree. Clock
 gates are the kit's gate with a test input, which test_mode drives.
+
+8 Floorplan
+===========
+
+The outline is a rectangle 1.5 wide to 1 tall. Synthesis gives 1.779 mm2 of
+standard cells, and placement with scan flops and repair grows them by about
+25% to 2.214 mm2. With 4% more for the clock trees and hold repair, the
+routed base holds about 2.30 mm2 of cells and 1.271 mm2 of macros, so 57%
+needs a core of about 6.24 mm2. The die is therefore 3,096 um by 2,064 um,
+with a core of 3,075.84 um by 2,041.20 um (540 rows) inside a 10 um margin.
+The outline is confirmed on the routed base before it is frozen.
+
+The macros follow the data flow from west to east. The widths along the flow
+add up as listed below, with a halo of at least 40 um round every macro, so
+neighbours are at least 80 um apart.
+
+===============================  ==========  ==========================================
+Column                           Width (um)  Content
+===============================  ==========  ==========================================
+west halo                        40          core edge to the line buffer
+line buffer                      702.83      six 2-port macros in three facing pairs
+pass-through corridor            420         macro-free, 340 um between the halos
+distance band                    596.48      five 1-port macros, with logic channels
+logic strip                      about 330   labelers and splitter
+label memory and region table    784.48      three 2-port macros and the 64x64 table
+east halo                        40          to the core edge
+===============================  ==========  ==========================================
+
+Every macro is placed R0 or MX with its pin edge facing the channel whose
+logic it serves. The output registers of each macro are fenced in a strip of
+four rows just beyond its halo, because the read data arrives 5.25 to 5.6 ns
+after the clock at the slow corner.
+
+The pass-through bus needs 289 wires from north to south. Its pins sit at a
+0.48 um pitch over 139 um, alternating Metal2 and Metal4, with pin k on the
+north edge at the same x as pin k on the south edge. The two register stages
+are fenced in regions of 240 um by 150 um at the north and south core edges.
+The height stream, pix_clk and pix_rst_n are on the west edge, the label and
+descriptor streams on the east edge, and the AHB-Lite slave, fab_clk,
+fab_rst_n and the scan ports at the west end of the south edge. West and east
+pins sit only in front of logic channels.
+
+The power grid uses Metal1 rails, Metal4 and Metal5 straps 1.8 um wide at a
+75.6 um pitch, and Metal5 straps 2 um wide at a 20 um pitch across every
+macro to reach its Metal4 supply pins. The block's supply pins are TopMetal1
+straps, 4 um wide at a 100.8 um pitch. TopMetal2 is left to the chip grid.
+Signals route on Metal2 to Metal5.
