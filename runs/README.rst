@@ -22,6 +22,15 @@ this file give the cause and the fix.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - trial_placement
+     - 3a967dd
+     - global route
+     - -0.007 / +1.982 (placed -0.135 / +2.170)
+     - -0.007
+     - not run
+     - none short of tracks
+     - not run
+     - 2,214,000 placed
    * - mutants_tangle
      - edd5655
      - bench, mutants
