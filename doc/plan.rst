@@ -291,6 +291,20 @@ word ahead of the one being labelled, and port b writes the labelled word.
 The region table takes one read and one write for each split label seen in a
 row, during the next row, and one read for each released label.
 
+4.2 Region table schedule
+-------------------------
+
+The splitter adds up each row's statistics per label in flip-flops. At the
+row end the row's sums are copied into a merge bank, and the merge bank is
+written into the table one label every two cycles (a read, then a write,
+or a write alone for a label seen for the first time). The row-end records
+then read the table once for every released label. The table alternates
+strictly between the merge of row y and the records of row y. A merge of k
+labels takes 2k + 3 cycles, and the records take one cycle a beat plus about
+6. The worst row, with 63 labels seen and then all 63 released, needs 129
+cycles for the merge and 132 for 126 descriptor beats, so it stalls the next
+row by about 130 cycles. A row with a few dozen labels does not stall.
+
 5 Memory budget
 ===============
 
@@ -319,6 +333,30 @@ table takes one read and one write for each label seen in a row, during the
 next row, and one read for each released label. A row with 63 labels needs
 126 accesses against at least 128 cycles. A row that needs more stalls the
 pipeline.
+
+5.1 Size
+--------
+
+The plan estimated about 100,000 cells. Synthesis of the full RTL gives
+114,674 cells, 17,713 registers and 1.779 mm2 of standard cells, which
+replaces that estimate. The units' shares, from a synthesis that kept the
+unit boundaries (115,943 cells in all), are given below.
+
+=================  ======  =========  ============
+Unit               Cells   Registers  Area (mm2)
+=================  ======  =========  ============
+u_core_labeler     30,404  3,157      0.419
+u_splitter         27,065  5,687      0.475
+u_fg_labeler       22,114  2,140      0.297
+u_distance         21,672  3,234      0.321
+u_front_end        7,925   1,385      0.129
+u_descriptor_out   2,335   1,054      0.065
+u_stream_in        1,673   378        0.030
+u_ahb_regs         1,041   232        0.019
+u_label_out        631     272        0.017
+u_passthru         579     578        0.028
+other              504     243        0.014
+=================  ======  =========  ============
 
 6 Clocks, resets and crossings
 ==============================
