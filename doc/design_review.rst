@@ -162,7 +162,7 @@ outcome on the design as it stands.
        previous frame or corrupts the next.
      - high
      - Fixed. Frames do not share the band (section 2).
-     - test=single, test=stalls (gaps on the height stream).
+     - test=stalls (input paused after two rows of the next frame), test=single.
    * - In the final revision, cores merge through barrier pixels of the row
        above, because the labeler cannot tell that those pixels were
        removed from the core mask.

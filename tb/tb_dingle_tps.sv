@@ -279,6 +279,7 @@ module tb_dingle_tps;
   bit  hs_enable          = 1'b0;
   int  hs_next            = 1;
   int  hs_gap_percent     = 0;
+  int  hs_pause_at        = 0;
   int  hs_starts_presented = 0;
   int  hs_starts_accepted  = 0;
   int  hs_present_cycle [0:FRAMES-1];
@@ -431,7 +432,7 @@ module tb_dingle_tps;
       hs_tvalid <= 1'b0;
     end else if (!hs_tvalid || accepted) begin
       if (hs_enable && hs_next <= hs_last && beat_allowed(hs_next) &&
-          !random_percent(hs_gap_percent)) begin
+          hs_next != hs_pause_at && !random_percent(hs_gap_percent)) begin
         hs_tvalid <= 1'b1;
         hs_tuser  <= hs_mem[hs_next][129];
         hs_tlast  <= hs_mem[hs_next][128];
@@ -992,6 +993,41 @@ module tb_dingle_tps;
     ls_stall_percent = 0;
     ds_stall_percent = 0;
     hs_gap_percent   = 0;
+    test_pause_in_next_frame();
+  endtask
+
+  // The input stops after two rows of the second frame. The first frame must
+  // still complete on both outputs while the input waits.
+  task automatic test_pause_in_next_frame();
+    int second_start;
+    int row_beats;
+    int waited;
+    load_case("b2b");
+    second_start = 0;
+    row_beats = 0;
+    for (int index = 1; index <= hs_last && row_beats == 0; index++)
+      if (hs_mem[index][128])
+        row_beats = index;
+    for (int index = 2; index <= hs_last && second_start == 0; index++)
+      if (hs_mem[index][129])
+        second_start = index;
+    hs_pause_at = second_start + 2 * row_beats;
+    $display("%t: input paused after two rows of the second frame", $realtime);
+    case_start();
+    while (hs_next != hs_pause_at) @(negedge pix_clk);
+    waited = 0;
+    while (ds_frames_done < 1 && waited < 20000) begin
+      @(negedge pix_clk);
+      waited++;
+    end
+    if (ds_frames_done < 1 || ls_frames_done < 1)
+      fail($sformatf("first frame incomplete %0d cycles into the pause", waited));
+    else
+      $display("%t: first frame complete %0d cycles into the pause", $realtime, waited);
+    repeat (2000) @(negedge pix_clk);
+    hs_pause_at = 0;
+    note_progress();
+    case_finish();
   endtask
 
   // every register but FRAME_COUNT and STATUS, which a frame end may change
