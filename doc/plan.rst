@@ -453,3 +453,28 @@ The power grid uses Metal1 rails, Metal4 and Metal5 straps 1.8 um wide at a
 macro to reach its Metal4 supply pins. The block's supply pins are TopMetal1
 straps, 4 um wide at a 100.8 um pitch. TopMetal2 is left to the chip grid.
 Signals route on Metal2 to Metal5.
+
+9 Final revision
+================
+
+The final revision adds the height-step barrier and is not built yet. The
+base revision already keeps what it needs: the spare register addresses
+SPARE0 and SPARE1 (enable and step), the descriptor's barrier count field,
+and the line buffer's upper halves and free port accesses for a 12-row ring
+of barrier bits.
+
+The core labeler must not join cores through a barrier pixel of the row
+above. Its label memory holds only labels, and the previous row's distance
+still says core for such a pixel, so the labeler reads the barrier bits of
+rows y and y - 1 from the ring. Ring rows 2k and 2k + 1 are placed in macro
+k mod 3, so that the ring's write and its two reads never need the same port
+in one cycle.
+
+The test plan of the final revision holds these cases:
+
+* A vertical barrier in column 100 between core 1 on the left and core 2 on
+  the right, with barrier pixel (100, 50) of distance 30 above core pixel
+  (101, 51) at depth 15. Labels 1 and 2 must stay apart.
+* Every case of the base revision with the barrier disabled, which must give
+  the base revision's outputs bit for bit.
+* The barrier count of each descriptor against the model.
