@@ -75,3 +75,34 @@ scheme = "other"
 from   = ["pix_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchroniser, and the reset is a timed input in shift"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the slave has zero wait states and never signals an error, so HREADYOUT is always 1 and HRESP always OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike, and IDLE and BUSY alike, so only HTRANS[1] matters"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a field above bit 26"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hs_tdata[12]", "hs_tdata[13]", "hs_tdata[14]", "hs_tdata[15]",
+          "hs_tdata[28]", "hs_tdata[29]", "hs_tdata[30]", "hs_tdata[31]",
+          "hs_tdata[44]", "hs_tdata[45]", "hs_tdata[46]", "hs_tdata[47]",
+          "hs_tdata[60]", "hs_tdata[61]", "hs_tdata[62]", "hs_tdata[63]",
+          "hs_tdata[76]", "hs_tdata[77]", "hs_tdata[78]", "hs_tdata[79]",
+          "hs_tdata[92]", "hs_tdata[93]", "hs_tdata[94]", "hs_tdata[95]",
+          "hs_tdata[108]", "hs_tdata[109]", "hs_tdata[110]", "hs_tdata[111]",
+          "hs_tdata[124]", "hs_tdata[125]", "hs_tdata[126]", "hs_tdata[127]"]
+reason = "heights are 12 bits in 16-bit lanes, and bits 15 to 12 of every lane are ignored"
