@@ -82,8 +82,8 @@ place: pdn
 grt: place
 	$(call stage,grt,$(FLOW_BUILD)/place.odb flow/grt.tcl $(FLOW_COMMON),$(PNR) flow/grt.tcl)
 
-cts route finish:
-	@echo "$@: not part of the flow yet" >&2; exit 1
+cts: place
+	$(call stage,cts,$(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON),$(PNR) flow/cts.tcl)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures

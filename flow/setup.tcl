@@ -25,18 +25,28 @@ proc view_lef {name} {
 set tech_lef  [view_lef sg13g2_tech]
 set cell_lef  [view_lef sg13g2_stdcell]
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set macro_lefs {}
 foreach macro $macro_masters {
     lappend macro_lefs [view_lef $macro]
     lappend slow_libs  $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    lappend fast_libs  $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
 
-proc read_libraries {} {
-    global tech_lef cell_lef macro_lefs slow_libs
+# Stages up to global route time the slow corner alone; from the clock tree
+# on, hold is repaired at the fast corner too.
+proc read_libraries {{corners slow}} {
+    global tech_lef cell_lef macro_lefs slow_libs fast_libs
     read_lef $tech_lef
     read_lef $cell_lef
     foreach lef $macro_lefs { read_lef $lef }
-    foreach lib $slow_libs { read_liberty $lib }
+    if {$corners eq "slow"} {
+        foreach lib $slow_libs { read_liberty $lib }
+        return
+    }
+    define_corners slow fast
+    foreach lib $slow_libs { read_liberty -corner slow $lib }
+    foreach lib $fast_libs { read_liberty -corner fast $lib }
 }
 
 # ----------------------------------------------------------------------------
@@ -57,9 +67,9 @@ proc read_constraints {} {
     read_sdc constraints/func.sdc
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners slow}} {
     global build
-    read_libraries
+    read_libraries $corners
     read_db $build/$name.odb
     set_wire_values
     read_constraints
@@ -106,6 +116,29 @@ proc report_units {file} {
         puts $out [format "%-20s %10.3f %8d" $unit [dict get $worst $unit] [dict get $count $unit]]
     }
     close $out
+}
+
+# Worst slack and total negative slack at one corner, setup (max) or hold (min)
+proc corner_slacks {corner side} {
+    set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack \
+                   -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+    if {![llength $paths]} {
+        set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack -group_path_count 1]
+        if {![llength $paths]} { return {- 0.0 0} }
+        return [list [sta::time_sta_ui [[lindex $paths 0] slack]] 0.0 0]
+    }
+    set tns 0.0
+    foreach path $paths { set tns [expr {$tns + [$path slack]}] }
+    list [sta::time_sta_ui [[lindex $paths 0] slack]] [sta::time_sta_ui $tns] [llength $paths]
+}
+
+proc report_corners {name corners} {
+    foreach corner $corners {
+        foreach side {max min} check {setup hold} {
+            lassign [corner_slacks $corner $side] wns tns ends
+            puts [format "%s %s %s wns %s ns tns %.3f ns, %d failing ends" $name $corner $check $wns $tns $ends]
+        }
+    }
 }
 
 proc report_stage {name} {

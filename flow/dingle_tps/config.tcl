@@ -100,6 +100,17 @@ set signal_layers Metal2-Metal5
 set clock_layers  Metal2-Metal5
 
 # ----------------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------------
+
+set cts_cluster_size    8
+set cts_max_skew        0.30
+set small_tree_sinks    10
+set hold_margin         0.10
+set tree_fanout_limit   8
+set tree_roots          {scan_en test_mode pix_rst_n fab_rst_n}
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 
