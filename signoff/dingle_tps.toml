@@ -106,3 +106,12 @@ names  = ["hs_tdata[12]", "hs_tdata[13]", "hs_tdata[14]", "hs_tdata[15]",
           "hs_tdata[108]", "hs_tdata[109]", "hs_tdata[110]", "hs_tdata[111]",
           "hs_tdata[124]", "hs_tdata[125]", "hs_tdata[126]", "hs_tdata[127]"]
 reason = "heights are 12 bits in 16-bit lanes, and bits 15 to 12 of every lane are ignored"
+
+# ---------------------------------------------------------------------------
+# Decks
+# ---------------------------------------------------------------------------
+
+# The kit's extra rules run on one core and take over an hour on this die;
+# a release run includes them.
+[decks]
+extra_rules = false
