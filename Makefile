@@ -59,7 +59,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: all synth floorplan scan pdn place grt cts route finish picture check-floorplan clean-flow
+.PHONY: all synth floorplan scan pdn place grt cts route eco gds picture check-floorplan clean-flow
 
 all: grt
 
@@ -84,6 +84,18 @@ grt: place
 
 cts: place
 	$(call stage,cts,$(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON),$(PNR) flow/cts.tcl)
+
+# Router violations and unrouted nets fail the stage beyond these counts,
+# which only entries in signoff/pending justify.
+ROUTE_DRC_ALLOWED  ?= 0
+ROUTE_OPEN_ALLOWED ?= 0
+export ROUTE_DRC_ALLOWED ROUTE_OPEN_ALLOWED
+
+route: cts
+	$(call stage,route,$(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON),$(PNR) flow/route.tcl)
+
+eco: route
+	$(call stage,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON),$(PNR) flow/eco.tcl)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -150,3 +162,16 @@ xcheck:
 	@test -n "$(RTL_FILES)" || { echo "xcheck: no RTL files in design.json" >&2; exit 1; }
 	python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --models $(KIT_MODELS) \
 	    --simulator '$(SIM)' --work $(BUILD)/xcheck $(if $(XCHECK_OUTPUTS),--outputs $(XCHECK_OUTPUTS))
+
+# ----------------------------------------------------------------------------
+# Equivalence with the RTL
+# ----------------------------------------------------------------------------
+
+# CI sets NETLIST to the last netlist of the flow
+EQUIV_BUILD    := $(BUILD)/equiv
+
+.PHONY: equiv
+
+equiv:
+	@test -n "$(RTL_FILES)" || { echo "equiv: no RTL files in design.json" >&2; exit 1; }
+	$(EQUIV) $(NETLIST) $(EQUIV_BUILD)

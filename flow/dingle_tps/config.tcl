@@ -111,6 +111,18 @@ set tree_fanout_limit   8
 set tree_roots          {scan_en test_mode pix_rst_n fab_rst_n}
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set layer_adjustment    0.30
+set diode_cell          sg13g2_antennanp
+set antenna_margin      10
+set detail_layers       {Metal1 Metal5}
+
+# Plain fill only, because the decap cells break M1.b
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 
