@@ -22,3 +22,12 @@ TOOL_FILES     := tools/tools.mk $(SYNTH_SCRIPT)
 SIM_TOOL       := poppy
 SIM_THREADS    ?= 4
 SIM             = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) -f {files} --top {top}
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_TOOL     := eqcheck
+EQUIV_THREADS  ?= 4
+EQUIV_WALL_S   ?= 1800
+EQUIV           = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh
