@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : dingle_tps build from RTL to global route
+# Makefile : dingle_tps build from RTL to GDS
 # ----------------------------------------------------------------------------
 
 SHELL        := /bin/bash
@@ -96,6 +96,14 @@ route: cts
 
 eco: route
 	$(call stage,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON),$(PNR) flow/eco.tcl)
+
+GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+GDS_LEFS  := $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(m).lef) $(KIT)/sg13g2_sram/lef/$(m).lef))
+
+gds: eco
+	$(call stage,gds,$(FLOW_BUILD)/final.def flow/gds.py,klayout -zz -rd def=$(FLOW_BUILD)/final.def \
+	    -rd gds=$(FLOW_BUILD)/final.gds -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -r flow/gds.py)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
