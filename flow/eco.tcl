@@ -38,6 +38,62 @@ set faults [eco_faults $setup_margin $eco_hold]
 puts "eco faults: $faults"
 
 # ----------------------------------------------------------------------------
+# Constant macro inputs
+# ----------------------------------------------------------------------------
+
+# Placement can pass a tie cell's constant to a macro pin through a chain of
+# buffers and inverters. The timer sees a constant there and never checks the
+# chain's slew, so each such pin gets a tie cell of its own.
+proc constant_source {iterm} {
+    set inverted 0
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "NULL"} { return {} }
+        set master [[$driver getMaster] getName]
+        switch -glob $master {
+            sg13g2_tiehi { return [list [expr {$depth > 0}] [expr {1 - $inverted}] $driver] }
+            sg13g2_tielo { return [list [expr {$depth > 0}] $inverted $driver] }
+            sg13g2_buf_* - sg13g2_dlygate* {}
+            sg13g2_inv_* { set inverted [expr {1 - $inverted}] }
+            default { return {} }
+        }
+        set net [[$driver getFirstInput] getNet]
+    }
+    return {}
+}
+
+set chained_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set source [constant_source $iterm]
+        if {[llength $source] && [lindex $source 0]} {
+            lappend chained_pins [list $iterm [lindex $source 1]]
+        }
+    }
+}
+puts "eco macro pins behind a constant chain: [llength $chained_pins]"
+
+# ----------------------------------------------------------------------------
+# Scan enable port
+# ----------------------------------------------------------------------------
+
+# The functional constraints hold scan_en constant, so port buffering left it
+# out and its port drives logic directly.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set scan_en_loads [llength [$scan_en_net getITerms]]
+set scan_en_first [[[lindex [$scan_en_net getITerms] 0] getInst] getMaster]
+set scan_en_buffered [expr {$scan_en_loads == 1 && [string match "sg13g2_buf_*" [$scan_en_first getName]]}]
+puts "eco scan_en port loads: $scan_en_loads"
+
+set edits [expr {[llength $chained_pins] + !$scan_en_buffered}]
+
+# ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 
@@ -56,13 +112,42 @@ proc net_terms {block} {
     return $terms
 }
 
-if {$faults} {
+if {$faults || $edits} {
     set before [net_terms $block]
     remove_fillers
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin [expr {max($eco_hold, $hold_margin)}]
+
+    set db [ord::get_db]
+    set index 0
+    foreach entry $chained_pins {
+        lassign $entry iterm value
+        set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+        set port   [expr {$value ? "L_HI" : "L_LO"}]
+        set old_net [$iterm getNet]
+        set near NULL
+        foreach other [$old_net getITerms] {
+            if {[$other isOutputSignal]} { set near [$other getInst] }
+        }
+        set tie [odb::dbInst_create $block [$db findMaster $master] eco_tie_$index]
+        $tie setLocation {*}[$near getLocation]
+        $tie setPlacementStatus PLACED
+        set net [odb::dbNet_create $block eco_tie_net_$index]
+        [$tie findITerm $port] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        incr index
+    }
+
+    if {!$scan_en_buffered} {
+        insert_buffer -net scan_en -buffer_cell sg13g2_buf_4 -buffer_name scan_en_port
+    }
+    global_connect
+
+    if {$faults} {
+        repair_design
+        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -hold -hold_margin [expr {max($eco_hold, $hold_margin)}]
+    }
     detailed_placement
 
     set touched 0
@@ -95,14 +180,32 @@ if {$faults} {
 # ----------------------------------------------------------------------------
 
 set drc 0
-if {[file exists $build/reports/eco_drc.rpt] && $faults} {
+if {[file exists $build/reports/eco_drc.rpt] && ($faults || $edits)} {
     set handle [open $build/reports/eco_drc.rpt]
     set drc [regexp -all {violation type:} [read $handle]]
     close $handle
 }
 puts "eco router violations: $drc"
+set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
+puts "eco antenna violations: $antennas"
 
 save_stage eco
 save_stage final
 report_corners eco {slow fast}
 report_stage eco
+
+# Failing ends after the last repair stop the flow, unless the count allowed
+# is raised for misses that sign-off's pending list carries.
+set failing 0
+foreach corner {slow fast} {
+    foreach side {max min} {
+        lassign [corner_slacks $corner $side] wns tns ends
+        incr failing $ends
+    }
+}
+set allowed_failing [expr {[info exists ::env(ECO_FAILING_ALLOWED)] ? $::env(ECO_FAILING_ALLOWED) : 0}]
+puts "eco failing ends: $failing"
+if {$failing > $allowed_failing || $drc > 0 || $antennas > 0} {
+    error "eco: $failing failing ends, $drc router violations and $antennas antenna violations,\
+        against $allowed_failing, 0 and 0 allowed"
+}
