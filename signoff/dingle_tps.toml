@@ -2,7 +2,7 @@
 # dingle_tps.toml : sign-off configuration of the flat block
 # ---------------------------------------------------------------------------
 
-include = "signoff/dingle_tps.limits.toml"
+include = ["signoff/dingle_tps.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [files]
