@@ -59,7 +59,8 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: all synth floorplan scan pdn place grt cts route eco gds picture check-floorplan clean-flow
+.PHONY: all synth floorplan scan pdn place grt cts route eco gds picture picture-final check-floorplan check-layout \
+        test-layout power-sources test-power clean-flow
 
 all: grt
 
@@ -87,9 +88,10 @@ cts: place
 
 # Router violations and unrouted nets fail the stage beyond these counts,
 # which only entries in signoff/pending justify.
-ROUTE_DRC_ALLOWED  ?= 0
-ROUTE_OPEN_ALLOWED ?= 0
-export ROUTE_DRC_ALLOWED ROUTE_OPEN_ALLOWED
+ROUTE_DRC_ALLOWED   ?= 0
+ROUTE_OPEN_ALLOWED  ?= 0
+ECO_FAILING_ALLOWED ?= 0
+export ROUTE_DRC_ALLOWED ROUTE_OPEN_ALLOWED ECO_FAILING_ALLOWED
 
 route: cts
 	$(call stage,route,$(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON),$(PNR) flow/route.tcl)
@@ -112,8 +114,30 @@ gds: eco
 picture: place
 	$(call stage,picture,$(FLOW_BUILD)/place.def flow/picture.tcl flow/setup.tcl,QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl)
 
+picture-final: gds
+	$(call stage,picture_final,$(FLOW_BUILD)/final.def flow/picture.tcl flow/setup.tcl,PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl)
+
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/place.def --chains $(FLOW_BUILD)/scan_chains.txt
+
+# routed utilisation, the pass-through bus and TopMetal2 spacing
+check-layout: gds
+	python3 scripts/check_layout.py all --def $(FLOW_BUILD)/final.def --netlist $(FLOW_BUILD)/final.v \
+	    --gds $(FLOW_BUILD)/final.gds --router-log $(FLOW_BUILD)/logs/eco.log
+
+# the layout checks on bad inputs, each of which must fail
+test-layout:
+	tests/layout/run.sh --no-real
+
+# IR-drop feed points of the assumed chip grid, committed for sign-off
+power-sources: gds
+	python3 scripts/power_sources.py --def $(FLOW_BUILD)/final.def --out signoff/power_sources.toml
+
+# the script on bad DEFs, and the committed list against the routed layout
+test-power: gds
+	tests/power/run.sh $(FLOW_BUILD)/final.def
+	python3 scripts/power_sources.py --def $(FLOW_BUILD)/final.def --out $(BUILD)/power_sources.toml
+	diff signoff/power_sources.toml $(BUILD)/power_sources.toml
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.sha1 $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
@@ -129,7 +153,7 @@ KIT_MODELS     := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bi
                   $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(m).v) \
                   $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-.PHONY: ci model-test cases-check function mutants early lint
+.PHONY: ci model-test cases-check function mutants early coverage lint
 
 model-test:
 	python3 model/test_model.py
@@ -150,19 +174,34 @@ mutants:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def -j 4 --out $(BUILD)/signoff/early
 
-ci: lint model-test cases-check xcheck function mutants grt check-floorplan scan-sim early
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j 4 --out $(BUILD)/signoff/coverage
+
+ci: lint model-test cases-check xcheck function mutants coverage check-floorplan early \
+    gds scan-sim equiv check-layout test-layout test-power
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole block from the RTL to GDS, the own checks, then the sign-off
+# command, whose last line is the verdict.
+.PHONY: signoff
+
+signoff: lint model-test cases-check xcheck check-floorplan gds scan-sim equiv check-layout test-layout test-power
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full
 
 # ----------------------------------------------------------------------------
 # Scan shift and reset checks
 # ----------------------------------------------------------------------------
 
-NETLIST        ?= $(FLOW_BUILD)/place.v
+NETLIST        ?= $(FLOW_BUILD)/final.v
 CHAINS         ?= $(FLOW_BUILD)/scan_chains.txt
 XCHECK_OUTPUTS ?=
 
 .PHONY: scan-sim xcheck
 
-scan-sim: place
+scan-sim: eco
 	python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --models $(KIT_MODELS) \
 	    --simulator '$(SIM)' --work $(BUILD)/scan
 
@@ -175,11 +214,10 @@ xcheck:
 # Equivalence with the RTL
 # ----------------------------------------------------------------------------
 
-# CI sets NETLIST to the last netlist of the flow
 EQUIV_BUILD    := $(BUILD)/equiv
 
 .PHONY: equiv
 
-equiv:
+equiv: eco
 	@test -n "$(RTL_FILES)" || { echo "equiv: no RTL files in design.json" >&2; exit 1; }
 	$(EQUIV) $(NETLIST) $(EQUIV_BUILD)
