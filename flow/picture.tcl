@@ -1,20 +1,17 @@
 # ----------------------------------------------------------------------------
-# picture.tcl : picture of the placed block
+# picture.tcl : picture of the placed or routed block
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
 
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
+
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
-read_def $build/place.def
+read_def $build/$stage.def
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal1" visible false
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Misc/Regions" visible true
-
-save_image -resolution 2.0 $build/place.png
-save_image -resolution 5 $build/place_small.png
+# The display controls need the GUI, which cannot write an image here, so the
+# pictures show every layer at the viewer's defaults.
+save_image -resolution 2.0 $build/$stage.png
+save_image -resolution 5 $build/${stage}_small.png
