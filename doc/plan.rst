@@ -416,7 +416,11 @@ standard cells, and placement with scan flops and repair grows them by about
 routed base holds about 2.30 mm2 of cells and 1.271 mm2 of macros, so 57%
 needs a core of about 6.24 mm2. The die is therefore 3,096 um by 2,064 um,
 with a core of 3,075.84 um by 2,041.20 um (540 rows) inside a 10 um margin.
-The outline is confirmed on the routed base before it is frozen.
+
+The routed base confirms the estimate. Its standard cells take 2.299 mm2
+and its macros 1.271 mm2 of the 6.278 mm2 core, which is 56.9%, so the
+outline is frozen at this size together with the base RTL. The final
+revision must land at no more than 62% in the same outline.
 
 The macros follow the data flow from west to east. The widths along the flow
 add up as listed below, with a halo of at least 40 um round every macro, so
@@ -453,6 +457,38 @@ The power grid uses Metal1 rails, Metal4 and Metal5 straps 1.8 um wide at a
 macro to reach its Metal4 supply pins. The block's supply pins are TopMetal1
 straps, 4 um wide at a 100.8 um pitch. TopMetal2 is left to the chip grid.
 Signals route on Metal2 to Metal5.
+
+8.1 Supply feed points
+----------------------
+
+The block's TopMetal1 straps run the full height of the core. The 31 VSS
+straps are centred at x = 30.08 + 100.8 k um and the 30 VDD straps at
+x = 80.48 + 100.8 k um, so the nets alternate 50.4 um apart. The chip is
+assumed to feed them through TopMetal2 straps that run east to west across
+the block, as given in the table below.
+
+======================  ===============================================
+Parameter               Assumed chip grid
+======================  ===============================================
+Layer and direction     TopMetal2, east to west
+Width                   10 um
+Pitch of one net        100.8 um
+VDD strap centres       y = 24.0 + 100.8 k um, 21 straps
+VSS strap centres       y = 74.4 + 100.8 k um, 20 straps
+Space between straps    40.4 um
+======================  ===============================================
+
+The straps keep the kit's TopMetal2 width and spacing rules, including the
+5 um that TM2.bR needs between wide lines. They cover 19.8% of the block,
+so the chip's TopMetal2 fill must make up the 25% density minimum. Each
+crossing of a TopMetal2 strap with a TopMetal1 strap of the same net is a
+feed point, which gives 630 points on VDD and 620 on VSS.
+
+The static IR drop is judged at the sign-off power (the final netlist with
+extracted parasitics, on the workload in the functional mode at the typical
+corner), with every feed point held at the ideal supply. The drop in the
+chip grid, its pads and bumps is the chip's. The worst drop on each rail
+must be at most 3% of the 1.20 V supply (36 mV).
 
 9 Final revision
 ================
