@@ -31,6 +31,15 @@ this file give the cause and the fix.
      - none short of tracks
      - not run
      - 2,214,000 placed
+   * - first_layout
+     - 280f2e0
+     - GDS, whole sign-off
+     - +0.064 / +1.354 routed (sign-off +0.042 over all modes)
+     - 0.000
+     - +0.018 (sign-off, every mode and corner)
+     - 41 edges over the adjustment, none short of tracks
+     - 0 router, 0 DRC deck
+     - 2,302,552 routed
    * - mutants_tangle
      - edd5655
      - bench, mutants
@@ -40,3 +49,7 @@ this file give the cause and the fix.
      - n/a
      - n/a
      - n/a
+
+runs/signoff.csv holds the main figures of the last whole sign-off run. It
+is written by the sign-off command's --record option, and sign-off holds
+later runs within 2% of it.
