@@ -108,6 +108,15 @@ names  = ["hs_tdata[12]", "hs_tdata[13]", "hs_tdata[14]", "hs_tdata[15]",
 reason = "heights are 12 bits in 16-bit lanes, and bits 15 to 12 of every lane are ignored"
 
 # ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "tps_reset_sync"
+text   = ["test_mode ? rst_n_in : released"]
+reason = "test_mode is held low in functional operation; the reset bypass is exercised by the scan shift simulation of the final netlist, which runs with test_mode high"
+
+# ---------------------------------------------------------------------------
 # Decks
 # ---------------------------------------------------------------------------
 

@@ -195,9 +195,11 @@ def case_workload():
 
 def case_single():
     case = Case("single", 1002)
-    scene = Scene(64, 32, plane=(30, -20, 120))
+    # The belt lies below zero, so the tall parcel's heights, clipped at the
+    # top of the range, still stand more than 4095 above it.
+    scene = Scene(64, 32, plane=(30, -20, -30))
     scene.box(3, 3, 30, 20, 500, radius=4)
-    scene.box(31, 15, 29, 15, 700, radius=4)
+    scene.box(31, 15, 29, 15, 4300, radius=4)
     case.frame(scene, depth=12)
     return case
 
@@ -242,6 +244,12 @@ def case_regions():
     scene = Scene(256, 24, plane=(0, 0, 100))
     for band, y0 in enumerate((1, 7, 13, 19)):
         blob_band(scene, y0, offset=3 * (band % 2))
+    case.frame(scene, depth=0)
+
+    # The worst row of the region table: 63 labels seen in one row, and all
+    # 63 released in one later row.
+    scene = Scene(1024, 12, plane=(0, 0, 100))
+    blob_band(scene, 3, pitch=16, size=6, offset=10)
     case.frame(scene, depth=0)
     return case
 
