@@ -78,7 +78,7 @@ area, but detailed routing then ended with 23 Metal3 spacing markers between
 neighbouring pass-through pins on the south edge, which the landed
 placement routes clean. Leaving scan_en free in the flow's constraints
 added about 47,000 um2 of repair and 58% utilisation. Both changes were
-dropped for this milestone, and the chains and the pin access are listed as
+dropped from this layout, and the chains and the pin access are listed as
 open items. The placement change is kept as runs/tie_cell_trial.patch
 against commit 0537bd4.
 
