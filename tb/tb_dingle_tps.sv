@@ -136,6 +136,38 @@ module tb_dingle_tps;
   );
 
   // ==========================================================================
+  // Beat log
+  // ==========================================================================
+
+  // With +beats=FILE, every beat taken on the label and descriptor streams
+  // is written to FILE, a line a beat in the order taken, so that runs of the
+  // two revisions can be compared beat by beat (make final-compare).
+  int beat_log = 0;
+
+  initial begin
+    string beat_path;
+    if ($value$plusargs("beats=%s", beat_path)) begin
+      beat_log = $fopen(beat_path, "w");
+      if (beat_log == 0)
+        $fatal(1, "cannot write the beat log %s", beat_path);
+    end
+  end
+
+  always @(posedge pix_clk) begin
+    if (beat_log != 0) begin
+      if (ls_tvalid === 1'b1 && ls_tready === 1'b1)
+        $fdisplay(beat_log, "ls %b %b %h", ls_tuser, ls_tlast, ls_tdata);
+      if (ds_tvalid === 1'b1 && ds_tready === 1'b1)
+        $fdisplay(beat_log, "ds %b %h", ds_tlast, ds_tdata);
+    end
+  end
+
+  final begin
+    if (beat_log != 0)
+      $fclose(beat_log);
+  end
+
+  // ==========================================================================
   // Run state and failure
   // ==========================================================================
 
