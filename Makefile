@@ -182,19 +182,31 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j 4 --out $(BUILD)/signoff/coverage
 
 ci: lint model-test cases-check xcheck function mutants coverage check-floorplan early \
-    gds scan-sim equiv check-layout check-ties test-layout test-power
+    gds scan-sim equiv check-layout check-ties test-layout test-power final-lint test-compare final-compare test-final
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole block from the RTL to GDS, the own checks, then the sign-off
-# command, whose last line is the verdict.
-.PHONY: signoff
+# Both revisions from the RTL to GDS, their views and own checks, then the
+# sign-off command on each, whose last line is the verdict. The final
+# revision's chain (final.mk) starts once the base's grid is built, so
+# make -j 2 signoff runs the two side by side.
+.PHONY: signoff signoff-base release
 
-signoff: lint model-test cases-check xcheck check-floorplan gds scan-sim equiv check-layout check-ties test-layout \
-         test-power
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full
+SIGNOFF_JOBS ?= 8
+
+signoff: signoff-base signoff-final
+
+signoff-base: lint model-test cases-check xcheck check-floorplan gds scan-sim equiv check-layout check-ties test-layout \
+              test-power
+	$(MAKE) --no-print-directory views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
+
+# The release bars on both revisions, on what make signoff built
+release: signoff
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release
+	signoff run $(FINAL_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/final_release
 
 # ----------------------------------------------------------------------------
 # Scan shift and reset checks

@@ -56,7 +56,7 @@ final-function: final-rtl
 
 # The stages run in a second make with FLOW_BUILD and RTL_FILES set, so that
 # the base's stage variables and scripts serve unchanged.
-final-gds: final-rtl
+final-gds: final-rtl pdn
 	$(FINAL_MAKE) FLOW_BUILD=$(FINAL_FLOW) RTL_FILES="$(FINAL_RTL_FILES)" final-merge
 
 final-guard:
@@ -122,3 +122,30 @@ final-equiv: final-gds
 
 final-equiv-run: final-guard
 	$(EQUIV) $(FLOW_BUILD)/final.v $(FLOW_BUILD)/equiv
+
+# ----------------------------------------------------------------------------
+# Views and sign-off
+# ----------------------------------------------------------------------------
+
+FINAL_SIGNOFF_CONFIG := signoff/dingle_tps_final.toml
+FINAL_VIEWS          := $(BUILD)/views_final
+
+.PHONY: final-views final-compare test-compare signoff-final
+
+# the beat comparison on equal and bad logs
+test-compare:
+	tests/compare/run.sh
+
+# The base's and the final revision's output streams on the sustained
+# workload, beat by beat, with the barrier disabled
+final-compare: final-rtl
+	python3 scripts/compare_revisions.py --final-design $(FINAL_SRC)/design.json --final-cases $(FINAL_SRC)/tests/cases \
+	    --models $(KIT_MODELS) --simulator '$(SIM)' --work $(BUILD)/compare
+
+# the hand-off views of the final revision, built and checked as the base's
+final-views: final-gds
+	$(FINAL_MAKE) VIEWS_FLOW_BUILD=$(FINAL_FLOW) VIEWS_OUT=$(FINAL_VIEWS) VIEWS_CONFIG=$(FINAL_SIGNOFF_CONFIG) views
+
+# The frozen ports, pins and outline are read from the base's layout.
+signoff-final: final-lint test-compare final-compare final-checks final-scan-sim final-equiv final-views gds
+	signoff run $(FINAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/final_full

@@ -116,7 +116,8 @@ def main():
     if status == 0:
         print("compare_revisions: FAIL the comparison passed a log with one bit inverted")
         return 1
-    print(f"compare_revisions: one inverted bit is seen: {text.splitlines()[0]}")
+    seen = [line for line in text.splitlines() if "FAIL" in line]
+    print(f"compare_revisions: one inverted bit is seen: {seen[0] if seen else text}")
     print(f"compare_revisions: PASS, {args.test} bit for bit in both revisions")
     return 0
 

@@ -120,7 +120,8 @@ reason = "test_mode is held low in functional operation; the reset bypass is exe
 # Decks
 # ---------------------------------------------------------------------------
 
-# The kit's extra rules run on one core and take over an hour on this die;
-# a release run includes them.
+# The kit's extra rules run on one core and took 5.2 hours on this die;
+# a release run of a block of over 10,000 cells leaves them out too, so
+# make -f decks.mk runs them on their own (runs/decks.rst).
 [decks]
 extra_rules = false
