@@ -20,7 +20,7 @@ FINAL_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load
                       $(FINAL_SRC)/design.json)
 
 .PHONY: final-rtl final-lint final-function final-gds final-checks final-scan-sim final-equiv test-final final-guard \
-        final-synth final-floorplan final-scan final-pdn final-place final-cts final-route final-eco final-merge \
+        final-synth final-floorplan final-scan final-pdn final-place final-cts final-route final-eco final-reroute final-merge \
         final-scan-sim-run final-equiv-run
 
 # ----------------------------------------------------------------------------
@@ -88,7 +88,13 @@ final-route: final-cts
 final-eco: final-route
 	$(call stage,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON),$(PNR) flow/eco.tcl)
 
-final-merge: final-eco
+# Nets listed in FINAL_REROUTE lose their wires and are routed again.
+FINAL_REROUTE := flow/dingle_tps/final_reroute.txt
+
+final-reroute: final-eco
+	$(call stage,reroute,$(FLOW_BUILD)/eco.odb flow/reroute.tcl $(FINAL_REROUTE) $(FLOW_COMMON),REROUTE_NETS=$(FINAL_REROUTE) $(PNR) flow/reroute.tcl)
+
+final-merge: final-reroute
 	$(call stage,gds,$(FLOW_BUILD)/final.def flow/gds.py,klayout -zz -rd def=$(FLOW_BUILD)/final.def \
 	    -rd gds=$(FLOW_BUILD)/final.gds -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -r flow/gds.py)
