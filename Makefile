@@ -203,8 +203,11 @@ signoff-base: lint model-test cases-check xcheck check-floorplan gds scan-sim eq
 	$(MAKE) --no-print-directory views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
 
-# The release bars on both revisions, on what make signoff built
-release: signoff
+# The release bars on both revisions, on what make signoff built; the
+# revisions are not built again here.
+release:
+	@for f in $(FLOW_BUILD)/final.gds $(FINAL_FLOW)/final.gds $(FINAL_SRC)/design.json; do \
+	    test -f $$f || { echo "release: no $$f, run make signoff first" >&2; exit 1; }; done
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release
 	signoff run $(FINAL_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/final_release
 

@@ -267,27 +267,31 @@ fill must make up the 25% density minimum.
 Every register of the block is on one of eight scan chains, stitched by
 placement. Chain k shifts from scan_in[k] to scan_out[k]. No chain crosses a
 clock domain, and none ends on the first stage of a synchroniser. The chains
-of the base revision are listed below, with their lengths counted in the
-chain list of the routed layout (run corrected_base, flow at commit
-5fae205).
+of both revisions are listed below, with their lengths counted in the chain
+list of each routed layout (base: run corrected_base, flow at commit
+5fae205; final: run final_revision, commit 0156183).
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Registers each
+     - Registers each, base
+     - Registers each, final
    * - 0 to 6
      - pix_clk
      - 2,429
+     - 2,456 (chain 3: 2,455)
    * - 7
      - fab_clk
      - 920
+     - 959
 
-The chains hold 17,923 registers in all. Shift runs with test_mode high and
-scan_en high at the shift period of 40 ns, so a full load of the longest
-chain takes 2,429 cycles (97 us). The scan shift simulation of this final
-netlist passes on all eight chains.
+The chains hold 17,923 registers in the base revision and 18,150 in the
+final one. Shift runs with test_mode high and scan_en high at the shift
+period of 40 ns, so a full load of the longest chain takes 2,429 cycles
+(97 us) in the base and 2,456 cycles (98 us) in the final revision. The scan
+shift simulation of each final netlist passes on all eight chains.
 
 6 Revisions
 ===========
@@ -300,13 +304,21 @@ takes about three minutes on two threads.
 
 The final revision adds the height-step barrier of the Dingle-TPS
 Specification, section 9. It is built by ``make final-gds`` as an ECO on the
-base layout, from a patch to the base sources and on a floorplan read from
-the base, into build/final/flow. It keeps the outline and the pins and must
-stay at no more than 62% utilisation. The base already reserves what it
-needs: the registers SPARE0 and SPARE1, the descriptor's barrier count and
-the line buffer's spare words and port accesses. Its views are written by
-the same target with the flow folder and an output folder of its own
-(``make views VIEWS_FLOW_BUILD=build/final/flow VIEWS_OUT=build/views_final``).
+base layout, from a patch to the base sources (eco/final.patch) and on the
+outline, pins, macros and power grid read from the base's database, into
+build/final/flow. It keeps the outline, the pins and every macro's place
+and orientation, at 61.25% utilisation against the specification's 62%
+(run final_revision). Its views are written by ``make final-views`` into
+build/views_final, with the same names and checks as the base's. The base
+already reserves what the final revision needs: the registers SPARE0 and
+SPARE1 (now BARRIER and STEP), the descriptor's barrier count and the line
+buffer's spare words and port accesses. With the barrier disabled, the
+final revision gives the base's label and descriptor streams bit for bit on
+the sustained workload (make final-compare).
+
+``make signoff`` builds both revisions and their views from a clean
+checkout and runs the sign-off command on each; ``make -j 2 signoff`` runs
+the two side by side once the base's grid is built.
 
 7 Views
 =======

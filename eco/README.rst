@@ -45,6 +45,13 @@ make final-lint           lints the final RTL as make lint does
 make final-function       the sign-off command's lock, design and bench
                           checks on the final RTL
 make final-gds            the final revision's layout on the base floorplan
+make final-checks         macros, outline and grid against the base, growth,
+                          utilisation and the layout checks
+make final-compare        both revisions' benches on the workload, their
+                          output streams compared beat by beat
+make final-views          the final revision's views in build/views_final
+make signoff-final        all of the above, then the sign-off command with
+                          signoff/dingle_tps_final.toml
 eco/make_patch.sh         writes final.patch again from build/final/src
 ========================  ==================================================
 
