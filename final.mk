@@ -152,6 +152,9 @@ final-compare: final-rtl
 final-views: final-gds
 	$(FINAL_MAKE) VIEWS_FLOW_BUILD=$(FINAL_FLOW) VIEWS_OUT=$(FINAL_VIEWS) VIEWS_CONFIG=$(FINAL_SIGNOFF_CONFIG) views
 
-# The frozen ports, pins and outline are read from the base's layout.
-signoff-final: final-lint test-compare final-compare final-checks final-scan-sim final-equiv final-views gds
+# The frozen ports, pins and outline are read from the base's layout. Under
+# make signoff the final revision's sign-off run waits for the base's, since
+# each takes about 31 GB; its build and checks go on beside the base's.
+signoff-final: final-lint test-compare final-compare final-checks final-scan-sim final-equiv final-views gds \
+               | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-base)
 	signoff run $(FINAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/final_full
