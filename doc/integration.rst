@@ -347,7 +347,9 @@ sessions of the layout tool.
 ``make views`` checks each view against the routed DEF after writing it, and
 ``make views-test`` runs the same checks on the real views and on 19 bad
 ones, damaged copies or missing files, each of which must fail. The checks
-are given below with their results on the base revision.
+are given below with their results on the base revision; the final
+revision's views (make final-views) pass the same checks, with 173,443 nets
+in each SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -413,34 +415,53 @@ SDC +0.275 ns).
 8 Measured limits
 =================
 
-The limits that remain on the base revision are given below. Each will be
-measured again on the final revision.
+The limits that remain are given below for each revision (base: run
+corrected_base; final: run final_revision, runs/final_revision.rst).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 40 26
+   :widths: 30 26 26 18
 
    * - Limit
-     - Figure
+     - Base revision
+     - Final revision
      - Source
    * - Split rule, foreground pixels assigned away from the nearest core
        in the band
      - 0.432% (2,626 of 608,003 on the workload case), none of them at
        label 0
-     - corrected_base, 5fae205
+     - the same rule; the barrier, when enabled, removes barrier pixels
+       from the cores ahead of it
+     - model, c33a2b7
    * - Worst setup slack, all modes and corners
-     - +0.047 ns (sign-off)
-     - corrected_base, de68200
+     - +0.047 ns
+     - +0.069 ns
+     - sign-off
    * - Worst hold slack, all modes and corners
-     - +0.027 ns (sign-off)
-     - corrected_base, de68200
+     - +0.027 ns
+     - +0.043 ns
+     - sign-off
    * - Hold in shift at the fast corner with these views' parasitics
-     - -0.013 ns from scan_en to the scan enable of the pixel reset
+     - -0.013 ns, from scan_en to the scan enable of the pixel reset
        synchroniser's second stage
-     - views check, corrected_base, 5fae205
+     - -0.022 ns
+     - views check
    * - func mode with these views' parasitics
      - setup +0.062 ns (slow), hold +0.071 ns (fast)
-     - views check, corrected_base, 5fae205
+     - setup +0.061 ns (slow), hold +0.073 ns (fast)
+     - views check
+   * - Static IR drop at the feed points of section 4
+     - 0.251% VDD, 0.268% VSS
+     - 0.289% VDD, 0.327% VSS
+     - sign-off
+   * - Power at the typical corner on the workload
+     - 231.3 mW
+     - 250.2 mW
+     - sign-off
+   * - Barrier count in a descriptor
+     - always 0
+     - saturates at 255
+     - Dingle-TPS Interface
 
 The split rule is given in the Dingle-TPS Specification, sections 2.4 and
 2.7. Non-core pixels above a parcel's core take a provisional label, which
@@ -451,6 +472,6 @@ find the core of such a pixel (Dingle-TPS Interface, section 3). Section 2.7
 of the specification explains where the remaining difference comes from,
 and why a look-down over the following rows does not fit in the macros.
 
-The block is not signed off. The whole sign-off run of corrected_base ends
-open on its register check of the RTL, a fault of the sign-off command, for
-which the equivalence proof of the final netlist against the RTL stands in.
+Neither revision is signed off. The whole sign-off run of each ends open on
+its register check of the RTL, a fault of the sign-off command, for which
+the equivalence proof of each final netlist against its RTL stands in.

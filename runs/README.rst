@@ -76,7 +76,26 @@ this file give the cause and the fix.
      - none short of tracks
      - 0 router
      - 2,398,169 routed
+   * - final_layout (final revision)
+     - 01e679f
+     - ECO, stopped
+     - -0.009 / n/a after three ECO rounds
+     - -0.010
+     - +0.068 (flow, fast corner)
+     - 3,023 edges over the adjustment, none short of tracks
+     - 0 router
+     - 2,546,000 routed
+   * - final_revision (final revision)
+     - 0156183, f59c6d9
+     - GDS, whole sign-off
+     - +0.061 / +2.858 after the ECO (sign-off +0.069 over all modes)
+     - 0.000
+     - +0.043 (sign-off, every mode and corner)
+     - 2,888 edges over the adjustment, none short of tracks
+     - 0 router, 0 DRC deck
+     - 2,574,323 routed
 
-runs/signoff.csv holds the main figures of the last whole sign-off run. It
+runs/signoff.csv holds the main figures of the last whole sign-off run of
+each revision, one set of rows per configuration name. It
 is written by the sign-off command's --record option, and sign-off holds
 later runs within 2% of it.
