@@ -2,7 +2,8 @@
 # ----------------------------------------------------------------------------
 # compare_beats.py : two beat logs of the output streams, beat by beat
 # ----------------------------------------------------------------------------
-"""Compare the beat logs that the testbench writes with +beats=FILE.
+"""Compare the beat logs of two runs, taken from the BEAT lines that the
+testbench prints with +beats.
 
 Each line of a log is one beat taken on an output stream:
 

@@ -3,7 +3,9 @@
 # compare_revisions.py : base and final revision on one case, beat by beat
 # ----------------------------------------------------------------------------
 """Run the testbench of each revision on one case and compare their output
-streams beat by beat with compare_beats.py.
+streams beat by beat with compare_beats.py. With +beats the bench prints
+each beat taken as a line that starts with BEAT, which is copied into a
+beat log of each run.
 
 The final revision runs with its barrier disabled, which the base cases
 leave at its reset value. Each run must end in BENCH PASS. The comparison
@@ -43,7 +45,7 @@ def run_bench(name, design, cases, test, args):
         os.remove(beats)
     top = file_list(design, args.models, listing)
     command = shlex.split(args.simulator.format(files=listing, top=top))
-    command += [f"+test={test}", f"+cases={os.path.abspath(cases)}", f"+beats={os.path.abspath(beats)}"]
+    command += [f"+test={test}", f"+cases={os.path.abspath(cases)}", "+beats"]
     with open(log, "w", encoding="utf-8") as handle:
         handle.write(" ".join(shlex.quote(word) for word in command) + "\n")
         handle.flush()
@@ -58,7 +60,14 @@ def run_bench(name, design, cases, test, args):
     if status != 0 or "BENCH PASS" not in text:
         print(f"compare_revisions: FAIL {name}: bench exit {status}, no BENCH PASS (log {log})")
         return None
-    print(f"compare_revisions: {name}: BENCH PASS on {test} (log {log})")
+    # the bench prints each beat taken as a line that starts with BEAT
+    count = 0
+    with open(beats, "w", encoding="ascii") as handle:
+        for line in text.splitlines():
+            if line.startswith("BEAT "):
+                handle.write(line[5:] + "\n")
+                count += 1
+    print(f"compare_revisions: {name}: BENCH PASS on {test}, {count} beats (log {log})")
     return beats
 
 

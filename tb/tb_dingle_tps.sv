@@ -139,32 +139,21 @@ module tb_dingle_tps;
   // Beat log
   // ==========================================================================
 
-  // With +beats=FILE, every beat taken on the label and descriptor streams
-  // is written to FILE, a line a beat in the order taken, so that runs of the
-  // two revisions can be compared beat by beat (make final-compare).
-  int beat_log = 0;
+  // With +beats, every beat taken on the label and descriptor streams is
+  // printed as a line that starts with BEAT, in the order taken, so that
+  // runs of the two revisions can be compared beat by beat
+  // (make final-compare). The bench writes no file.
+  bit beat_log;
 
-  initial begin
-    string beat_path;
-    if ($value$plusargs("beats=%s", beat_path)) begin
-      beat_log = $fopen(beat_path, "w");
-      if (beat_log == 0)
-        $fatal(1, "cannot write the beat log %s", beat_path);
-    end
-  end
+  initial beat_log = $test$plusargs("beats");
 
   always @(posedge pix_clk) begin
-    if (beat_log != 0) begin
+    if (beat_log) begin
       if (ls_tvalid === 1'b1 && ls_tready === 1'b1)
-        $fdisplay(beat_log, "ls %b %b %h", ls_tuser, ls_tlast, ls_tdata);
+        $display("BEAT ls %b %b %h", ls_tuser, ls_tlast, ls_tdata);
       if (ds_tvalid === 1'b1 && ds_tready === 1'b1)
-        $fdisplay(beat_log, "ds %b %h", ds_tlast, ds_tdata);
+        $display("BEAT ds %b %h", ds_tlast, ds_tdata);
     end
-  end
-
-  final begin
-    if (beat_log != 0)
-      $fclose(beat_log);
   end
 
   // ==========================================================================
