@@ -12,7 +12,7 @@ configuration (``[decks] extra_rules = false``). The sign-off antenna check
 reads the technology LEF's rules on the database, not the GDS. The kit's
 extra rules and the stricter copy of the kit's antenna deck given in the
 sign-off command's closing notes were run on the routed layouts. The
-antenna deck is clean on both. On first_layout the extra rules leave 5
+antenna deck is clean on all three, the final revision's included. On first_layout the extra rules leave 5
 markers of rule M2.c1, all inside the kit's two-port SRAM, which are judged
 false below.
 
@@ -26,7 +26,9 @@ Each deck runs on one core, and both run side by side with::
 The first_layout GDS is that of the flow at commit 280f2e0 (sha256
 3dc153b9..., streamed from the final DEF 8e676bd8...), read with the
 repository at commit 9a0637e. The corrected_base GDS is that of the flow at
-commit 5fae205. KLayout 0.30.8 ran every deck in deep mode. The table gives
+commit 5fae205. The final_revision GDS is the final revision's, from the
+patch of commit 0156183 with the reroute stage of commit f59c6d9 (sha256
+284eacf3...). KLayout 0.30.8 ran every deck in deep mode. The table gives
 each run on the GDS it read.
 
 .. list-table::
@@ -49,6 +51,12 @@ each run on the GDS it read.
      - 31
      - 3,709 s
      - 7.4 GB
+     - 0
+   * - Stricter antenna deck
+     - final_revision
+     - 31
+     - 4,347 s
+     - 8.3 GB
      - 0
    * - Extra rules (the kit's rule_decks/sg13g2_maximal.drc)
      - first_layout
@@ -241,7 +249,8 @@ clean one must pass. The table lists the cases.
 =========
 
 The extra rules on the corrected base had not ended when this record was
-written, so that layout is checked by the antenna deck alone. Its SRAMs are
+written, and they were not run on the final revision, so both layouts are
+checked by the antenna deck alone. Its SRAMs are
 the same kit macros, so the same M2.c1 markers can be expected there. The
 extra rules did not end in flat mode on a full layout, and the M2.c1
 markers are judged false from the macro alone. The density rules, which
