@@ -120,10 +120,55 @@ minutes: SIGNOFF FAIL, 27 groups passing and three failing.
   buffer's a_we stuck at 1 in the read data of line memory 0 (read data
   that no slot takes in that cycle) and, in control, the splitter's
   row_complete stuck at 0 in the continuation of a region's row. None has a
-  test that catches it yet; they are listed, not argued away.
+  test that catches it yet; they are listed, not argued away. For
+  rootless[2] a search was run in the model, with the mutant's count of new
+  labels copied into it, over most of 20,400 frames (it stopped at its time
+  limit) of a comb whose spine row
+  gives words with a new label in the third core run beside up to 50 blobs
+  that hold labels: the mutant's condition (12 labels free just after such
+  a word) was met, but never before a word that could take a spare label,
+  so no frame that tells the two apart was found.
 * rtl registers: 2,269 registers differ and 164 have no partner, all in
   u_splitter, whose final revision adds more tables declared from index 1;
   this is the base's tool fault (signoff/pending), and the final revision's
   equivalence proof (make final-equiv) passes.
 
 The figures of this run are the final revision's rows of runs/signoff.csv.
+
+4 Both revisions from a clean checkout
+======================================
+
+``make -j 2 signoff`` ran on a clean clone of commit b1ac1fc with an empty
+HOME and ended with exit 0 after 125 minutes (eight threads a flow, eight
+jobs a sign-off run). It built both revisions to GDS, their views and own
+checks (scan shift, equivalence proofs, layout, tie, feed-point, macro,
+outline and grid checks, the beat comparison), and ran the sign-off command
+on each. The base's layout came out byte-identical to that of run
+corrected_base, and the final revision's ECO database to that of section 1.
+The last lines of the two runs:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2598 s
+   PASS  mutants      2 of 2 items passed, 2714 s
+   OPEN  rtl          5 of 6 items passed, 2813 s
+   PASS  ir           2 of 2 items passed, 2846 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN dingle_tps (not signed off): 29 passed; open: rtl; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  frozen       4 of 4 items passed, 1224 s
+   PASS  parasitics   3 of 3 items passed, 914 s
+   PASS  lvs          12 of 12 items passed, 3226 s
+   PASS  mutants      2 of 2 items passed, 3340 s
+   OPEN  rtl          5 of 6 items passed, 3593 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN dingle_tps_final (not signed off): 30 passed; open: rtl; not applicable: rebuilt, levels, faults
+
+Both are open on the register check's tool fault alone (signoff/pending),
+so neither revision is signed off.
+
+The two sign-off runs cannot share the machine's 47 GB: each run's own
+process holds about 12 GB besides its tools. A release run of the base,
+started beside the clean run's sign-off runs, was stopped by the system for
+want of memory twice (after 18 groups had passed the second time), and is
+not counted.
