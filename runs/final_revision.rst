@@ -172,3 +172,15 @@ process holds about 12 GB besides its tools. A release run of the base,
 started beside the clean run's sign-off runs, was stopped by the system for
 want of memory twice (after 18 groups had passed the second time), and is
 not counted.
+
+The release bars then ran alone on the final revision in the same checkout
+(``signoff run signoff/dingle_tps_final.toml --release``, eight jobs):
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 3595 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL dingle_tps_final (not signed off): 30 passed; failed: rtl; not applicable: rebuilt, levels, faults
+
+A release allows no open item, so the tool row fails it; every other group
+passed. The base's release run was not run alone, for want of time.
