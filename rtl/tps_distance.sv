@@ -244,9 +244,9 @@ module tps_distance (
   logic        take;
   logic        accept;
 
-  early_t      early [1:2];
+  early_t      early [2];
   write_t      early_write;
-  late_t       late [1:DEPTH-1];
+  late_t       late [DEPTH-1];
   final_t      final_place;
   logic        emit_before;
   early_t      early_now;
@@ -368,26 +368,26 @@ module tps_distance (
   // position records along the stream
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      early[0]    <= '0;
       early[1]    <= '0;
-      early[2]    <= '0;
       early_write <= '0;
       for (int s = 1; s < DEPTH; s++) begin
-        late[s] <= '0;
+        late[s-1] <= '0;
       end
       final_place <= '0;
       emit_before <= 1'b0;
     end else if (shift) begin
-      early[1]    <= early_now;
-      early[2]    <= early[1];
-      early_write <= '{fresh: early[2].fresh, word: early[2].word, slot: early[2].slot};
-      late[1]     <= late_now;
+      early[0]    <= early_now;
+      early[1]    <= early[0];
+      early_write <= '{fresh: early[1].fresh, word: early[1].word, slot: early[1].slot};
+      late[0]     <= late_now;
       for (int s = 2; s < DEPTH; s++) begin
-        late[s] <= late[s-1];
+        late[s-1] <= late[s-2];
       end
-      final_place <= '{emit:      late[DEPTH-1].emit,
-                       row_end:   late[DEPTH-1].row_end,
-                       frame_end: late[DEPTH-1].frame_end,
-                       odd:       late[DEPTH-1].odd};
+      final_place <= '{emit:      late[DEPTH-2].emit,
+                       row_end:   late[DEPTH-2].row_end,
+                       frame_end: late[DEPTH-2].frame_end,
+                       odd:       late[DEPTH-2].odd};
       emit_before <= final_place.emit;
     end
   end
@@ -397,11 +397,11 @@ module tps_distance (
   // predecessor had none.
   always_comb begin
     fetch_word_next = fetch_word;
-    if (shift && late[FETCH_AT-1].fetch) begin
-      fetch_word_next = late[FETCH_AT].fetch ? fetch_word + 7'd1 : 7'd0;
+    if (shift && late[FETCH_AT-2].fetch) begin
+      fetch_word_next = late[FETCH_AT-1].fetch ? fetch_word + 7'd1 : 7'd0;
     end
     store_word_next = store_word;
-    if (shift && late[DEPTH-1].emit) begin
+    if (shift && late[DEPTH-2].emit) begin
       store_word_next = final_place.emit ? store_word + 7'd1 : 7'd0;
     end
   end
@@ -409,8 +409,8 @@ module tps_distance (
   always_ff @(posedge clk) begin
     fetch_word <= fetch_word_next;
     store_word <= store_word_next;
-    if (shift && late[DEPTH-1].emit && !final_place.emit) begin
-      out_row <= late[DEPTH-1].frame_start ? 11'd0 : out_row + 11'd1;
+    if (shift && late[DEPTH-2].emit && !final_place.emit) begin
+      out_row <= late[DEPTH-2].frame_start ? 11'd0 : out_row + 11'd1;
     end
   end
 
@@ -442,13 +442,13 @@ module tps_distance (
 
   always_comb begin
     early_soon       = early_entry(phase_next, held_valid_next, held_next, held_slot_next);
-    early_write_soon = shift ? '{fresh: early[2].fresh, word: early[2].word, slot: early[2].slot}
+    early_write_soon = shift ? '{fresh: early[1].fresh, word: early[1].word, slot: early[1].slot}
                              : early_write;
-    late_fetch_soon  = shift ? late[FETCH_AT-1] : late[FETCH_AT];
-    late_store_soon  = shift ? '{emit:      late[DEPTH-1].emit,
-                                 row_end:   late[DEPTH-1].row_end,
-                                 frame_end: late[DEPTH-1].frame_end,
-                                 odd:       late[DEPTH-1].odd}
+    late_fetch_soon  = shift ? late[FETCH_AT-2] : late[FETCH_AT-1];
+    late_store_soon  = shift ? '{emit:      late[DEPTH-2].emit,
+                                 row_end:   late[DEPTH-2].row_end,
+                                 frame_end: late[DEPTH-2].frame_end,
+                                 odd:       late[DEPTH-2].odd}
                              : final_place;
 
     for (int b = 0; b < 3; b++) begin
@@ -575,16 +575,16 @@ module tps_distance (
   logic [7:0]  column [ROWS];
 
   always_comb begin
-    near_now   = shift_delayed ? bank_capture[{1'b0, bank_of(prior_slot(early[2].slot))}]
+    near_now   = shift_delayed ? bank_capture[{1'b0, bank_of(prior_slot(early[1].slot))}]
                                : near_hold;
-    far_now    = shift_delayed ? bank_capture[{1'b0, bank_of(next_slot(early[2].slot))}][39:16]
+    far_now    = shift_delayed ? bank_capture[{1'b0, bank_of(next_slot(early[1].slot))}][39:16]
                                : far_hold;
-    above_now  = shift_delayed ? bank_capture[late[DEPTH-1].odd ? 4 : 3] : above_hold;
-    near_word  = early[2].near_ok ? near_now : '0;
-    far_word   = early[2].far_ok ? far_now : '0;
-    above_word = late[DEPTH-1].fetch ? above_now : '0;
+    above_now  = shift_delayed ? bank_capture[late[DEPTH-2].odd ? 4 : 3] : above_hold;
+    near_word  = early[1].near_ok ? near_now : '0;
+    far_word   = early[1].far_ok ? far_now : '0;
+    above_word = late[DEPTH-2].fetch ? above_now : '0;
 
-    column[0] = early[2].mask;
+    column[0] = early[1].mask;
     for (int j = 1; j <= 6; j++) begin
       column[j] = near_word[8*(j-1) +: 8];
     end
@@ -598,7 +598,7 @@ module tps_distance (
     far_hold   <= far_now;
     above_hold <= above_now;
     if (shift) begin
-      mask_word <= {near_word[39:0], early[2].mask};
+      mask_word <= {near_word[39:0], early[1].mask};
     end
   end
 
@@ -610,7 +610,7 @@ module tps_distance (
   // Each window holds eight words, from four before the chain word to three
   // after it.
   logic [9:0][5:0] across_top;
-  logic [7:0][5:0] across_row [1:9];
+  logic [7:0][5:0] across_row [9];
   logic [7:0]      final_fg;
 
   for (genvar j = 0; j < ROWS; j++) begin : g_row
@@ -647,7 +647,7 @@ module tps_distance (
       always_ff @(posedge clk) begin
         if (shift) begin
           for (int i = 0; i < 8; i++) begin
-            across_row[j][i] <= across(window[FIRST + i - 20 +: 41]);
+            across_row[j-1][i] <= across(window[FIRST + i - 20 +: 41]);
           end
         end
       end
@@ -668,8 +668,8 @@ module tps_distance (
 
   // Stage j holds pixels 8w+1-j to 8w+8-j of chain word w, so its left-hand
   // neighbours are the last two lanes of the previous word one stage up.
-  logic [7:0][5:0] chain [1:9];
-  logic [1:0][5:0] chain_tail [1:8];
+  logic [7:0][5:0] chain [9];
+  logic [1:0][5:0] chain_tail [8];
   logic [7:0][5:0] above_prev;
   logic [5:0]      above_prev_last;
   logic [47:0]     up_dist;
@@ -682,7 +682,7 @@ module tps_distance (
     if (j == 1) begin : g_first
       assign spread = across_top;
     end else begin : g_later
-      assign spread = {chain[j-1], chain_tail[j-1]};
+      assign spread = {chain[j-2], chain_tail[j-2]};
     end
 
     // T(min(a, b)) equals min(T(a), T(b)), so d(y-1) joins the last stage
@@ -694,19 +694,19 @@ module tps_distance (
 
     for (genvar i = 0; i < 8; i++) begin : g_step
       assign result[i] = chamfer(spread[i], other[i], spread[i+1], other[i+1],
-                                 spread[i+2], other[i+2], across_row[j][i]);
+                                 spread[i+2], other[i+2], across_row[j-1][i]);
     end
 
     always_ff @(posedge clk) begin
       if (shift) begin
-        chain[j] <= result;
+        chain[j-1] <= result;
       end
     end
 
     if (j < ROWS - 1) begin : g_tail
       always_ff @(posedge clk) begin
         if (shift) begin
-          chain_tail[j] <= chain[j][7:6];
+          chain_tail[j-1] <= chain[j-1][7:6];
         end
       end
     end
@@ -720,7 +720,7 @@ module tps_distance (
     end
   end
 
-  assign final_dist = chain[ROWS-1];
+  assign final_dist = chain[ROWS-2];
 
   // ---------------------------------------------------------------------------
   // Output words

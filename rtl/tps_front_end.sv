@@ -141,12 +141,12 @@ module tps_front_end (
 
   // Lane offsets A * i are kept for the frame, so that the plane adds only
   // one term per stage.
-  logic signed [18:0] lane_offset [1:LANES-1];
+  logic signed [18:0] lane_offset [LANES-1];
 
   always_ff @(posedge clk) begin
     if (take && sl_frame_first) begin
       for (int lane = 1; lane < LANES; lane++) begin
-        lane_offset[lane] <= 19'(slope_a * 27'(lane));
+        lane_offset[lane-1] <= 19'(slope_a * 27'(lane));
       end
     end
   end
@@ -216,7 +216,7 @@ module tps_front_end (
   always_comb begin
     plane[0] = 17'(base_sum >>> 10);
     for (int lane = 1; lane < LANES; lane++) begin
-      plane[lane] = 17'((base_sum + 27'(lane_offset[lane])) >>> 10);
+      plane[lane] = 17'((base_sum + 27'(lane_offset[lane-1])) >>> 10);
     end
   end
 

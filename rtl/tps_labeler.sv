@@ -128,8 +128,8 @@ module tps_labeler #(
   // Pipeline control
   // ===========================================================================
 
-  logic [3:1] queue_valid;
-  logic [3:1] queue_free;
+  logic [2:0] queue_valid;
+  logic [2:0] queue_free;
   logic       ahead_valid;
   logic       ahead_free;
   logic       current_valid;
@@ -157,10 +157,10 @@ module tps_labeler #(
   assign current_free  = ~current_valid | drain;
   assign enter         = ahead_valid & current_free;
   assign ahead_free    = ~(ahead_valid & current_valid) | drain;
-  assign queue_free[3] = ~(queue_valid[3] & ahead_valid & current_valid) | drain;
-  assign queue_free[2] = ~(&queue_valid[3:2] & ahead_valid & current_valid) | drain;
-  assign queue_free[1] = ~(&queue_valid & ahead_valid & current_valid) | drain;
-  assign px_ready      = queue_free[1] & room;
+  assign queue_free[2] = ~(queue_valid[2] & ahead_valid & current_valid) | drain;
+  assign queue_free[1] = ~(&queue_valid[2:1] & ahead_valid & current_valid) | drain;
+  assign queue_free[0] = ~(&queue_valid & ahead_valid & current_valid) | drain;
+  assign px_ready      = queue_free[0] & room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,10 +171,10 @@ module tps_labeler #(
       chosen_valid  <= 1'b0;
       lb_valid      <= 1'b0;
     end else begin
-      if (queue_free[1]) queue_valid[1] <= accept;
+      if (queue_free[0]) queue_valid[0] <= accept;
+      if (queue_free[1]) queue_valid[1] <= queue_valid[0];
       if (queue_free[2]) queue_valid[2] <= queue_valid[1];
-      if (queue_free[3]) queue_valid[3] <= queue_valid[2];
-      if (ahead_free)    ahead_valid    <= queue_valid[3];
+      if (ahead_free)    ahead_valid    <= queue_valid[2];
       if (current_free)  current_valid  <= ahead_valid;
       mapped_valid <= merge_fire | (mapped_valid & ~chosen_free);
       chosen_valid <= mapped_move | (chosen_valid & ~assign_fire);
@@ -217,9 +217,9 @@ module tps_labeler #(
   // Read of the row above
   // ===========================================================================
 
-  word_t [3:1]     queue_word;
+  word_t [2:0]     queue_word;
   /* verilator lint_off UNUSEDSIGNAL */
-  side_t [3:1]     queue_side;
+  side_t [2:0]     queue_side;
   /* verilator lint_on UNUSEDSIGNAL */
   logic            read_issue;
   logic            read_reply;
@@ -231,7 +231,7 @@ module tps_labeler #(
   logic [47:0]     ahead_read;
 
   assign mem_rd_en   = read_issue;
-  assign mem_rd_addr = {1'b0, queue_word[1].word};
+  assign mem_rd_addr = {1'b0, queue_word[0].word};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -251,7 +251,7 @@ module tps_labeler #(
     read_data <= mem_rd_data;
   end
 
-  assign take       = queue_valid[3] & ahead_free;
+  assign take       = queue_valid[2] & ahead_free;
   assign ahead_read = (parked_count == 0) ? read_data : parked[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -294,9 +294,9 @@ module tps_labeler #(
   // made so far. A lookup that lands in the cycle of a merge therefore also
   // follows the pairs of that merge, which keeps the correction out of the
   // merge loop.
-  logic [63:1][5:0] table_q;
+  logic [62:0][5:0] table_q;
   logic [63:0][5:0] table_now;
-  logic [63:1][5:0] table_d;
+  logic [62:0][5:0] table_d;
   logic [63:0][5:0] table_next;
   logic [4:0]       held_valid;
   logic [4:0][5:0]  held_root;
@@ -355,7 +355,7 @@ module tps_labeler #(
   // Free entries point to themselves, so a new label needs no write.
   always_comb begin
     for (int e = 1; e < 64; e++) begin
-      table_d[e] = in_use[e] ? follow(table_q[e], held_valid, held_root, held_target) : 6'(e);
+      table_d[e-1] = in_use[e] ? follow(table_q[e-1], held_valid, held_root, held_target) : 6'(e);
     end
   end
 
@@ -380,26 +380,26 @@ module tps_labeler #(
   side_t       ahead_side;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign ahead_first = (queue_word[3].row == 0) ? 6'd0 : ahead_read[5:0];
+  assign ahead_first = (queue_word[2].row == 0) ? 6'd0 : ahead_read[5:0];
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      queue_word[1] <= px_word_in;
+      queue_word[0] <= px_word_in;
+    end
+    if (queue_free[1] && queue_valid[0]) begin
+      queue_word[1] <= queue_word[0];
     end
     if (queue_free[2] && queue_valid[1]) begin
       queue_word[2] <= queue_word[1];
     end
-    if (queue_free[3] && queue_valid[2]) begin
-      queue_word[3] <= queue_word[2];
-    end
     if (take) begin
-      ahead_word       <= queue_word[3];
-      ahead_mem        <= (queue_word[3].row == 0) ? '0 : ahead_read;
+      ahead_word       <= queue_word[2];
+      ahead_mem        <= (queue_word[2].row == 0) ? '0 : ahead_read;
       ahead_first_root <= follow(table_next[ahead_first], merge_fire ? source_valid : 5'd0, root, target);
       ahead_first_provisional <= provisional[ahead_first]
                                & ~in_pairs(ahead_first, merge_fire ? source_used : 5'd0, root, target);
       for (int i = 0; i < 8; i++) begin
-        ahead_set[i] <= (queue_word[3].row != 0) && (ahead_read[6 * i +: 6] != 0);
+        ahead_set[i] <= (queue_word[2].row != 0) && (ahead_read[6 * i +: 6] != 0);
       end
     end
   end
@@ -407,16 +407,16 @@ module tps_labeler #(
   if (CORE) begin : g_side
     always_ff @(posedge clk) begin
       if (accept) begin
-        queue_side[1] <= px_side_in;
+        queue_side[0] <= px_side_in;
+      end
+      if (queue_free[1] && queue_valid[0]) begin
+        queue_side[1] <= queue_side[0];
       end
       if (queue_free[2] && queue_valid[1]) begin
         queue_side[2] <= queue_side[1];
       end
-      if (queue_free[3] && queue_valid[2]) begin
-        queue_side[3] <= queue_side[2];
-      end
       if (take) begin
-        ahead_side <= queue_side[3];
+        ahead_side <= queue_side[2];
       end
     end
   end else begin : g_no_side
@@ -432,7 +432,7 @@ module tps_labeler #(
   // merge. Pixel -1 of the row above is the last above pixel of the word
   // still in the current stage.
   logic [5:0]      current_last_above;
-  logic [8:7]      current_counted;
+  logic [1:0]      current_counted;
   logic [8:0][5:0] enter_label;
   logic [8:0]      enter_counted;
   logic [3:0]      enter_pick;
@@ -446,7 +446,7 @@ module tps_labeler #(
 
   always_comb begin
     enter_label[0]   = ahead_word.row_first ? 6'd0 : current_last_above;
-    enter_counted[0] = ~ahead_word.row_first & current_counted[8];
+    enter_counted[0] = ~ahead_word.row_first & current_counted[1];
     for (int i = 0; i < 8; i++) begin
       enter_label[i + 1]   = ahead_mem[6 * i +: 6];
       enter_counted[i + 1] = ahead_set[i] & (CORE ? ahead_side.up_core[i] | enter_provisional[i] : 1'b1);
@@ -705,7 +705,7 @@ module tps_labeler #(
   // when pixel 7 cannot start a stretch.
   assign late_counted  = ~current_word.row_last & ahead_set[0]
                        & (CORE ? ahead_side.up_core[0] : 1'b1);
-  assign first_late    = ~(current_counted[8] & ~current_counted[7]);
+  assign first_late    = ~(current_counted[1] & ~current_counted[0]);
   assign left_counted  = ~current_word.row_first & previous_set;
 
   always_comb begin

@@ -12,14 +12,14 @@ module tps_labeler_free (
   // Each position carries the count of free labels at or below it, as a
   // thermometer saturated at four. A Sklansky tree keeps the count to six
   // levels, because a running count over 64 labels would not fit the cycle.
-  typedef logic [4:1] count_t;
+  typedef logic [3:0] count_t;
 
   function automatic count_t add(input count_t a, input count_t b);
     count_t sum;
-    sum[1] = a[1] | b[1];
-    sum[2] = a[2] | b[2] | (a[1] & b[1]);
-    sum[3] = a[3] | b[3] | (a[2] & b[1]) | (a[1] & b[2]);
-    sum[4] = a[4] | b[4] | (a[3] & b[1]) | (a[2] & b[2]) | (a[1] & b[3]);
+    sum[0] = a[0] | b[0];
+    sum[1] = a[1] | b[1] | (a[0] & b[0]);
+    sum[2] = a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]);
+    sum[3] = a[3] | b[3] | (a[2] & b[0]) | (a[1] & b[1]) | (a[0] & b[2]);
     return sum;
   endfunction
 
@@ -53,8 +53,8 @@ module tps_labeler_free (
       for (int i = 0; i < 64; i++) begin
         logic at_least;
         logic beyond;
-        at_least   = (k == 0) ? 1'b1 : below[i][k];
-        beyond     = below[i][k + 1];
+        at_least   = (k == 0) ? 1'b1 : below[i][k - 1];
+        beyond     = below[i][k];
         pick[k][i] = free[i] & at_least & ~beyond;
       end
       found[k] = |pick[k];

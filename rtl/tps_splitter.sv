@@ -64,7 +64,8 @@ module tps_splitter
   localparam int ENTRY_BITS  = AREA_BITS + 4 * COORD_BITS;
   localparam int QUEUE_DEPTH = 3;
 
-  typedef logic [LABELS-1:1] label_set_t;
+  // Label L is held at index L - 1 of every set and table.
+  typedef logic [LABELS-2:0] label_set_t;
 
   // ===========================================================================
   // Helpers
@@ -74,15 +75,15 @@ module tps_splitter
     logic below;
     below = 1'b0;
     for (int label = 1; label < LABELS; label++) begin
-      lowest_label[label] = set[label] && !below;
-      below = below || set[label];
+      lowest_label[label - 1] = set[label - 1] && !below;
+      below = below || set[label - 1];
     end
   endfunction
 
   function automatic logic [LABEL_BITS-1:0] label_index(input label_set_t one_hot);
     label_index = '0;
     for (int label = 1; label < LABELS; label++)
-      if (one_hot[label])
+      if (one_hot[label - 1])
         label_index = label_index | LABEL_BITS'(label);
   endfunction
 
@@ -154,19 +155,19 @@ module tps_splitter
   // Row bank
   // ===========================================================================
 
-  logic [LANES-1:0]      lane_hit   [1:LABELS-1];
+  logic [LANES-1:0]      lane_hit   [LABELS-1];
   label_set_t            row_seen;
-  logic [COUNT_BITS-1:0] row_count  [1:LABELS-1];
-  logic [COORD_BITS-1:0] row_x_min  [1:LABELS-1];
-  logic [COORD_BITS-1:0] row_x_max  [1:LABELS-1];
-  logic [LABEL_BITS-1:0] row_parent [1:LABELS-1];
+  logic [COUNT_BITS-1:0] row_count  [LABELS-1];
+  logic [COORD_BITS-1:0] row_x_min  [LABELS-1];
+  logic [COORD_BITS-1:0] row_x_max  [LABELS-1];
+  logic [LABEL_BITS-1:0] row_parent [LABELS-1];
   logic [COORD_BITS-1:0] row_number;
   logic                  row_frame_last;
 
   always_comb begin
     for (int label = 1; label < LABELS; label++)
       for (int lane = 0; lane < LANES; lane++)
-        lane_hit[label][lane] = word_high[lane][label / 8] && word_low[lane][label % 8];
+        lane_hit[label - 1][lane] = word_high[lane][label / 8] && word_low[lane][label % 8];
   end
 
   // seen flags and row state
@@ -176,10 +177,10 @@ module tps_splitter
       row_complete <= 1'b0;
     end else begin
       for (int label = 1; label < LABELS; label++) begin
-        if (word_take && lane_hit[label] != '0)
-          row_seen[label] <= 1'b1;
+        if (word_take && lane_hit[label - 1] != '0)
+          row_seen[label - 1] <= 1'b1;
         else if (bank_copy)
-          row_seen[label] <= 1'b0;
+          row_seen[label - 1] <= 1'b0;
       end
 
       if (word_take)
@@ -193,15 +194,15 @@ module tps_splitter
   // the merge bank in this same cycle.
   always_ff @(posedge clk) begin
     for (int label = 1; label < LABELS; label++) begin
-      if (word_take && lane_hit[label] != '0) begin
-        if (row_seen[label] && !row_complete) begin
-          row_count[label] <= row_count[label] + COUNT_BITS'(lane_count(lane_hit[label]));
+      if (word_take && lane_hit[label - 1] != '0) begin
+        if (row_seen[label - 1] && !row_complete) begin
+          row_count[label - 1] <= row_count[label - 1] + COUNT_BITS'(lane_count(lane_hit[label - 1]));
         end else begin
-          row_count[label]  <= COUNT_BITS'(lane_count(lane_hit[label]));
-          row_x_min[label]  <= {word_index, first_lane(lane_hit[label])};
-          row_parent[label] <= word_fg_label[LABEL_BITS*first_lane(lane_hit[label]) +: LABEL_BITS];
+          row_count[label - 1]  <= COUNT_BITS'(lane_count(lane_hit[label - 1]));
+          row_x_min[label - 1]  <= {word_index, first_lane(lane_hit[label - 1])};
+          row_parent[label - 1] <= word_fg_label[LABEL_BITS*first_lane(lane_hit[label - 1]) +: LABEL_BITS];
         end
-        row_x_max[label] <= {word_index, last_lane(lane_hit[label])};
+        row_x_max[label - 1] <= {word_index, last_lane(lane_hit[label - 1])};
       end
     end
 
@@ -219,10 +220,10 @@ module tps_splitter
   logic                  merge_full;
   logic                  summary_take;
   label_set_t            allocated;
-  logic [LABEL_BITS-1:0] region_parent [1:LABELS-1];
-  logic [COUNT_BITS-1:0] merge_count  [1:LABELS-1];
-  logic [COORD_BITS-1:0] merge_x_min  [1:LABELS-1];
-  logic [COORD_BITS-1:0] merge_x_max  [1:LABELS-1];
+  logic [LABEL_BITS-1:0] region_parent [LABELS-1];
+  logic [COUNT_BITS-1:0] merge_count  [LABELS-1];
+  logic [COORD_BITS-1:0] merge_x_min  [LABELS-1];
+  logic [COORD_BITS-1:0] merge_x_max  [LABELS-1];
   label_set_t            merge_new;
   logic [COORD_BITS-1:0] merge_row;
   logic                  merge_frame_last;
@@ -257,8 +258,8 @@ module tps_splitter
 
   always_ff @(posedge clk) begin
     for (int label = 1; label < LABELS; label++)
-      if (bank_copy && row_seen[label] && !allocated[label])
-        region_parent[label] <= row_parent[label];
+      if (bank_copy && row_seen[label - 1] && !allocated[label - 1])
+        region_parent[label - 1] <= row_parent[label - 1];
   end
 
   // ===========================================================================
@@ -429,9 +430,9 @@ module tps_splitter
     if (access_valid && !access_descriptor) begin
       for (int label = 1; label < LABELS; label++) begin
         if (access_label == LABEL_BITS'(label)) begin
-          part_count <= merge_count[label];
-          part_x_min <= merge_x_min[label];
-          part_x_max <= merge_x_max[label];
+          part_count <= merge_count[label - 1];
+          part_x_min <= merge_x_min[label - 1];
+          part_x_max <= merge_x_max[label - 1];
         end
       end
     end
@@ -593,7 +594,7 @@ module tps_splitter
     head_parent = '0;
     for (int label = 1; label < LABELS; label++)
       if (head_label == LABEL_BITS'(label))
-        head_parent = region_parent[label];
+        head_parent = region_parent[label - 1];
   end
 
   function automatic logic [1:0] queue_next(input logic [1:0] position);
