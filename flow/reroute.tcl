@@ -1,36 +1,59 @@
 # ----------------------------------------------------------------------------
-# reroute.tcl : listed nets routed again on the routed block
+# reroute.tcl : nets split by wire ordering, routed again
 # ----------------------------------------------------------------------------
 
-# The nets named in $REROUTE_NETS (a file, one net a line, # for comments)
-# lose their wires and are routed again, from the ECO stage's database. A
-# listed net that the database lacks stops the stage, since the list was
-# written for one layout. Timing, router and antenna results must stay as
-# clean as the ECO stage's.
+# The nets come from scripts/check_split_nets.py, run on the ECO stage's DEF.
+# Sign-off's extraction orders each net's DEF wires again, and on a few nets
+# that ordering cuts the wire although its shapes touch. Routed again, such
+# a net takes another shape.
 
 source flow/setup.tcl
-load_stage eco {slow fast}
 
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_constraints
+# ----------------------------------------------------------------------------
+# Net list
+# ----------------------------------------------------------------------------
 
 set handle [open $::env(REROUTE_NETS)]
 set names {}
+set complete 0
 foreach line [split [read $handle] \n] {
+    if {[string match "# end of list*" $line]} { set complete 1; continue }
     set line [string trim [lindex [split $line #] 0]]
     if {$line ne ""} { lappend names $line }
 }
 close $handle
-if {![llength $names]} { error "reroute: no net listed in $::env(REROUTE_NETS)" }
+if {!$complete} { error "reroute: $::env(REROUTE_NETS) has no end line, so the check did not finish" }
+
+# An empty list keeps the ECO stage's layout, whose own checks stand. It is
+# copied by content, since file copy would copy a link as a link.
+if {![llength $names]} {
+    foreach suffix {odb def v} {
+        file delete -force $build/final.$suffix
+        set source [open $build/eco.$suffix rb]
+        set target [open $build/final.$suffix wb]
+        fcopy $source $target
+        close $source
+        close $target
+    }
+    puts "reroute: no net split, final layout is the ECO stage's"
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Route again
+# ----------------------------------------------------------------------------
+
+load_stage eco {slow fast}
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
 
 remove_fillers
 global_route -start_incremental
 foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "reroute: no net $name in the ECO stage's layout" }
-    if {[$net getWire] eq "NULL"} { error "reroute: net $name has no wire" }
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     puts "reroute: $name"
 }
 global_route -end_incremental
@@ -40,6 +63,10 @@ detailed_route -bottom_routing_layer [lindex $detail_layers 0] -top_routing_laye
     -output_drc $build/reports/reroute_drc.rpt -verbose 1
 global_connect
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
 
 # The same cut resistances and extraction as the ECO stage
 set handle [open $tech_lef]
