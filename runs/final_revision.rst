@@ -69,8 +69,8 @@ included.
 2 Reroute stage
 ===============
 
-The whole sign-off run of this layout failed its parasitics check on one
-net at every corner:
+The whole sign-off run of the layout of section 1 failed its parasitics
+check on one net at every corner:
 
 .. code-block:: text
 
@@ -78,17 +78,130 @@ net at every corner:
          fail slow_1p08V_125C: 1 of 173405 loaded nets have no or partial
               parasitics (unrouted or open?): net42174
 
-In the sign-off command's SPEF, the driver's node of net42174 (from
-rebuffer42184/X to nine gates of the core labeler) has no resistor to the
-rest of the net. The router reports no open, the layout tool's own
-extraction annotates the net whole, and lvs passed on the same GDS, so the
-wire is whole in the layout; why the sign-off extraction splits it was not
-found. Routed again by itself, in another shape, the net extracts whole
-(parasitics passed on the copy, 3 of 3). The stage make final-reroute
-(flow/reroute.tcl) now routes the nets listed in
-flow/dingle_tps/final_reroute.txt again after the ECO stage, and stops if a
-listed net is missing or if timing, router or antenna results are not
-clean.
+Net net42174 runs from rebuffer42184/X (sg13g2_buf_1, placed FS at
+1349.76, 408.24 um) to nine gates of the core labeler. The router reported
+no open and lvs passed on the same GDS.
+
+2.1 Layout of the net
+---------------------
+
+Pin X of the driver is a Metal1 bar at x 1351.06 to 1351.36 um and y 408.84
+to 410.00 um. The router enters it with a Via1_XY at (1351.200, 409.080) and
+runs Metal2 straight down to a junction at (1351.200, 406.140), where four
+Metal2 wires and a Via2 meet. The ECO stage's DEF lists them in this order,
+with other lines of the net left out:
+
+.. code-block:: text
+
+   NEW Metal2 ( 1351200 406140 ) ( * 409080 )
+   NEW Metal2 ( 1351200 403200 ) ( * 406140 )
+   NEW Metal2 ( 1351200 406140 ) ( 1351680 * )
+   NEW Metal2 ( 1350240 406140 ) ( 1351200 * )
+   ...
+   NEW Metal2 ( 1351200 406140 ) Via2_YX
+   NEW Metal1 ( 1351200 409080 ) Via1_XY
+
+The via's cut lies inside the pin and its Metal1 pad reaches 5 nm past the
+pin's left edge. Every point is on the grid, and the four patch rectangles
+of the net (RECT) are written to the DEF. In the sign-off run's GDS (the
+copy that drc checked), the net's Metal2 is one polygon from the via's pad
+at y 409.225 through the junction to the sinks, so the layout is whole.
+
+2.2 Cause
+---------
+
+Sign-off's extraction does not read the GDS. It reads the DEF into a
+database, and extract_parasitics first orders each net's wires into a tree
+from the driver (OpenDB's order_wires). The DEF holds each wire and via as a
+statement of its own, so the tree must be rebuilt from the shapes. For
+net42174 it was rebuilt wrongly: the driver's path ends at the junction,
+and the other eight pins form a second path, started at _195570_/A1, that
+passes the same point with no junction to the first. The SPEF shows a
+resistor from the driver (the Via1's 20 ohm and 2.94 um of Metal2) whose
+far node 6 appears in no other resistor:
+
+.. code-block:: text
+
+   1 *462724:X *128975:6 21.3816
+   2 *391364:A1 *128975:14 20.5104
+
+A reduced DEF with the nine cells and this net alone, read and extracted by
+the same OpenROAD with the logged cut resistances and rules, gives the same
+resistors. The table gives the ordered wire for changes to its statements.
+
+=================================================  ==============
+Wires of net42174 in the reduced DEF               Ordered wire
+=================================================  ==============
+as the ECO stage wrote them, 32 statements         split
+wire east of the junction listed after the next    whole
+Via2 of the junction listed after the wire west    whole
+wire from y 403.20, wire east or Via2 removed      whole
+one of 26 shapes away from the junction removed    split
+=================================================  ==============
+
+The shapes are the same in the first three rows, so the split comes from
+the order of the DEF's statements and not from the layout. It needs a point
+where several wire ends and a via meet and where a wire that ends there is
+listed right before one that starts there, which the ordering step reads
+as one path through the point. Read in the public source of that step, its
+pruning of duplicate zero-length joins at such a point then drops the only
+join to the driver's wire. This was not traced in the program itself. The
+layout tool's own extraction joins the reduced net, its driver's resistor
+meeting the other eight pins' at one node, as lvs joined the whole net.
+
+2.3 Fix
+-------
+
+The hand-written net list is removed. scripts/check_split_nets.py reads a
+routed DEF with OpenROAD, orders its wires as the extraction does, and lists
+every net whose terminals fall into more than one piece of its ordered wire
+or that has no wire. The reroute stage runs it on the ECO stage's DEF,
+routes the listed nets again (flow/reroute.tcl), and runs it on the final
+DEF, which must list none. With an empty list the ECO stage's layout is
+kept. The stage stops unless timing, router and antenna results are clean,
+and it stops on a net list that lacks its end line. The check fails on the
+bad inputs of tests/reroute (the routed order of net42174, the net with its
+first via removed, an unrouted net, a DEF cut short and a missing DEF) and
+passes on the reordered and the rerouted net, 12 cases in all.
+
+The check read the release 1.0 layouts as follows. Its count of routed nets
+equals the count of loaded nets of the parasitics check.
+
+================================================  ============  ==============
+Layout                                            Routed nets   Split
+================================================  ============  ==============
+final revision, ECO stage                         173,405       1 (net42174)
+final revision, reroute stage                     173,405       0
+final revision, driver's via of net42174 removed  173,405       1 (net42174)
+base                                              152,207       0
+================================================  ============  ==============
+
+The stage (both checks and flow/reroute.tcl, as the make target runs them)
+was replayed with four threads on release 1.0's ECO database of the final
+revision. The table compares the net before and after it.
+
+=========================  ===================================  ===================================
+Item                       ECO stage                            Reroute stage
+=========================  ===================================  ===================================
+driver to first branch     Via1, Metal2 down to (1351.20,       Via1, Metal2 down to (1351.20,
+                           406.14)                              406.14), Metal2 east to (1351.68,
+                                                                406.14)
+junction                   4 Metal2 wires and a Via2 at         2 Metal2 wires, a Via1 and a Via2
+                           (1351.20, 406.14)                    at (1351.68, 406.14)
+_195570_/A1 reached by     Metal2 west and a Via1               Metal1 west
+split-net check            1 of 173,405                         0 of 173,405
+sign-off parasitics        0 of 3 items                         3 of 3 items (section 4)
+=========================  ===================================  ===================================
+
+It found net42174 alone and routed it again with 0 router and 0 antenna
+violations and no failing end (slow setup +0.061 ns, fast hold +0.073 ns),
+in 117 s with both checks. The final DEF it wrote is byte-identical to
+release 1.0's. On the base's ECO database it listed no net and kept the
+layout.
+
+No sign-off run was made on the changed flow. The fault stays in the
+extraction's wire ordering. Because the check runs the same OpenROAD as
+sign-off, a later version that splits other shapes shows up in it.
 
 3 Sign-off
 ==========
