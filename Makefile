@@ -32,7 +32,7 @@ export SYNTH_SDC     := constraints/func.sdc
 export DONT_USE_CELLS = $(SYNTH_DONT_USE)
 
 CONSTRAINTS  := constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
-FLOW_COMMON  := flow/setup.tcl flow/dingle_tps/config.tcl $(CONSTRAINTS) $(TOOL_FILES)
+FLOW_COMMON  := flow/setup.tcl flow/dingle_tps/config.tcl flow/reset_tree.tcl $(CONSTRAINTS) $(TOOL_FILES)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -124,6 +124,7 @@ check-floorplan: place
 check-layout: gds
 	python3 scripts/check_layout.py all --def $(FLOW_BUILD)/final.def --netlist $(FLOW_BUILD)/final.v \
 	    --gds $(FLOW_BUILD)/final.gds --router-log $(FLOW_BUILD)/logs/eco.log --max 62
+	$(SPLIT_CHECK) --def $(FLOW_BUILD)/final.def
 
 # buffers and inverters that carry a tie cell's constant
 check-ties: eco
@@ -241,6 +242,58 @@ EQUIV_BUILD    := $(BUILD)/equiv
 equiv: eco
 	@test -n "$(RTL_FILES)" || { echo "equiv: no RTL files in design.json" >&2; exit 1; }
 	$(EQUIV) $(NETLIST) $(EQUIV_BUILD)
+
+# ----------------------------------------------------------------------------
+# Zero-based recode against release 1.0
+# ----------------------------------------------------------------------------
+
+# Release 1.0 declared some registers from 1, and their names moved with the
+# index when they became zero-based. For each revision, the new synthesised
+# netlist is proved against release 1.0's RTL, and release 1.0's netlist
+# against the new RTL, with registers matched by function.
+RECODE_REF   ?= b1ac1fc
+RECODE_BUILD := $(BUILD)/recode
+RECODE_OLD   := $(RECODE_BUILD)/old
+
+.PHONY: recode-ref equiv-recode equiv-recode-base equiv-recode-final
+
+recode-ref:
+	rm -rf $(RECODE_OLD)
+	mkdir -p $(RECODE_OLD)/base $(RECODE_OLD)/final
+	git archive --format=tar $(RECODE_REF) rtl | tar -x -C $(RECODE_OLD)/base
+	git archive --format=tar $(RECODE_REF) rtl tb | tar -x -C $(RECODE_OLD)/final
+	git show $(RECODE_REF):eco/final.patch > $(RECODE_OLD)/final.patch
+	cd $(RECODE_OLD)/final && GIT_CEILING_DIRECTORIES=$$(cd .. && pwd -P) git apply ../final.patch
+
+equiv-recode-base: synth recode-ref
+	$(MAKE) synth FLOW_BUILD=$(RECODE_OLD)/base_flow RTL_FILES="$(addprefix $(RECODE_OLD)/base/,$(RTL_FILES))"
+	RTL_FILES="$(addprefix $(RECODE_OLD)/base/,$(RTL_FILES))" $(EQUIV) $(SYNTH_NETLIST) $(RECODE_BUILD)/base_new_netlist
+	$(EQUIV) $(RECODE_OLD)/base_flow/synth.v $(RECODE_BUILD)/base_old_netlist
+
+equiv-recode-final: final-rtl recode-ref
+	$(FINAL_MAKE) FLOW_BUILD=$(FINAL_FLOW) RTL_FILES="$(FINAL_RTL_FILES)" final-synth
+	$(MAKE) synth FLOW_BUILD=$(RECODE_OLD)/final_flow RTL_FILES="$(addprefix $(RECODE_OLD)/final/,$(RTL_FILES))"
+	RTL_FILES="$(addprefix $(RECODE_OLD)/final/,$(RTL_FILES))" $(EQUIV) $(FINAL_BUILD)/flow/synth.v $(RECODE_BUILD)/final_new_netlist
+	RTL_FILES="$(FINAL_RTL_FILES)" $(EQUIV) $(RECODE_OLD)/final_flow/synth.v $(RECODE_BUILD)/final_old_netlist
+
+equiv-recode: equiv-recode-base equiv-recode-final
+
+# ----------------------------------------------------------------------------
+# Register-check small case
+# ----------------------------------------------------------------------------
+
+# Registers of each declaration style, through synthesis and a placed
+# database, judged by the sign-off command's register check alone.
+REGCHECK_BUILD := $(BUILD)/regcheck
+
+.PHONY: regcheck-case
+
+regcheck-case:
+	$(MAKE) synth DESIGN_TOP=regcase RTL_FILES=tests/regcheck/case.sv FLOW_BUILD=$(REGCHECK_BUILD) \
+	    SYNTH_SDC=tests/regcheck/case.sdc
+	cp tests/regcheck/case.sv tests/regcheck/case.json tests/regcheck/case.toml $(REGCHECK_BUILD)/
+	CASE_BUILD=$(REGCHECK_BUILD) $(PNR) tests/regcheck/layout.tcl > $(REGCHECK_BUILD)/layout.log
+	cd $(REGCHECK_BUILD) && signoff run case.toml --only rtl -v
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -19,7 +19,7 @@ export BASE_FLOW
 FINAL_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                       $(FINAL_SRC)/design.json)
 
-.PHONY: final-rtl final-lint final-function final-gds final-checks final-scan-sim final-equiv test-final final-guard \
+.PHONY: final-rtl final-lint final-function final-gds final-checks final-scan-sim final-equiv test-final test-reroute final-guard \
         final-synth final-floorplan final-scan final-pdn final-place final-cts final-route final-eco final-reroute final-merge \
         final-scan-sim-run final-equiv-run
 
@@ -88,11 +88,15 @@ final-route: final-cts
 final-eco: final-route
 	$(call stage,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON),$(PNR) flow/eco.tcl)
 
-# Nets listed in FINAL_REROUTE lose their wires and are routed again.
-FINAL_REROUTE := flow/dingle_tps/final_reroute.txt
+# Nets that sign-off's wire ordering would split are found on the ECO
+# stage's DEF and routed again; the final DEF must have none.
+SPLIT_CHECK = openroad -python -no_splash -threads 1 -exit scripts/check_split_nets.py --lef $(GDS_LEFS)
 
 final-reroute: final-eco
-	$(call stage,reroute,$(FLOW_BUILD)/eco.odb flow/reroute.tcl $(FINAL_REROUTE) $(FLOW_COMMON),REROUTE_NETS=$(FINAL_REROUTE) $(PNR) flow/reroute.tcl)
+	$(call stage,reroute,$(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.def flow/reroute.tcl scripts/check_split_nets.py $(FLOW_COMMON),\
+	    { $(SPLIT_CHECK) --def $(FLOW_BUILD)/eco.def --list $(FLOW_BUILD)/reroute_nets.txt && \
+	      REROUTE_NETS=$(FLOW_BUILD)/reroute_nets.txt $(PNR) flow/reroute.tcl && \
+	      $(SPLIT_CHECK) --def $(FLOW_BUILD)/final.def; })
 
 final-merge: final-reroute
 	$(call stage,gds,$(FLOW_BUILD)/final.def flow/gds.py,klayout -zz -rd def=$(FLOW_BUILD)/final.def \
@@ -105,7 +109,7 @@ final-merge: final-reroute
 
 # macros, outline and grid as the base's, growth, the specification's 62%,
 # and the base's floorplan and layout rules
-final-checks: final-gds test-final
+final-checks: final-gds test-final test-reroute
 	python3 scripts/check_final.py all --base $(BASE_FLOW)/final.def --def $(FINAL_FLOW)/final.def
 	python3 scripts/check_layout.py all --def $(FINAL_FLOW)/final.def --netlist $(FINAL_FLOW)/final.v \
 	    --gds $(FINAL_FLOW)/final.gds --router-log $(FINAL_FLOW)/logs/eco.log --max $(FINAL_UTILISATION_MAX)
@@ -114,6 +118,10 @@ final-checks: final-gds test-final
 # the final revision's checks on bad inputs, each of which must fail
 test-final:
 	tests/final/run.sh
+
+# the split-net check on bad layouts, each of which must fail
+test-reroute:
+	tests/reroute/run.sh
 
 # scan shift and equivalence with the patched RTL, on the final netlist
 final-scan-sim: final-gds

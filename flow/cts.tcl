@@ -55,6 +55,8 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_corners cts_tree {slow fast}
+source flow/reset_tree.tcl
+report_reset_slacks cts_tree_reset $pix_reset_sync {slow fast}
 
 repair_design
 repair_timing -setup
@@ -100,5 +102,6 @@ estimate_parasitics -placement
 report_clock_latency > $build/reports/cts_latency.rpt
 report_clock_skew > $build/reports/cts_skew.rpt
 report_corners cts {slow fast}
+report_reset_slacks cts_reset $pix_reset_sync {slow fast}
 report_stage cts
 save_stage cts

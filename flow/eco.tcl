@@ -42,6 +42,8 @@ proc extract {} {
 
 extract
 report_corners eco_before {slow fast}
+source flow/reset_tree.tcl
+report_reset_slacks eco_before_reset $pix_reset_sync {slow fast}
 
 proc eco_faults {setup_margin hold_margin} {
     set faults 0
@@ -193,6 +195,7 @@ puts "eco antenna violations: $antennas"
 save_stage eco
 save_stage final
 report_corners eco {slow fast}
+report_reset_slacks eco_reset $pix_reset_sync {slow fast}
 report_stage eco
 
 # Failing ends after the last repair stop the flow, unless the count allowed

@@ -143,6 +143,18 @@ puts "place: tie cells: [llength [tie_nets]]"
 global_placement -density $place_density -timing_driven -routability_driven -incremental
 
 # ----------------------------------------------------------------------------
+# Pixel reset tree
+# ----------------------------------------------------------------------------
+
+source flow/reset_tree.tcl
+set reset_nets [build_reset_tree [reset_tree_net $pix_reset_sync] pix_reset_tree \
+                    $tree_fanout_limit $reset_leaf_cell $reset_upper_cell]
+
+# The trunk from the test mux to the root crosses the die, so repair may
+# buffer it; the tree below is kept.
+set_dont_touch [lrange $reset_nets 1 end]
+
+# ----------------------------------------------------------------------------
 # Port buffers and design repair
 # ----------------------------------------------------------------------------
 

@@ -130,6 +130,11 @@ set hold_margin         0.10
 set tree_fanout_limit   8
 set tree_roots          {scan_en test_mode pix_rst_n fab_rst_n}
 
+# Pixel reset tree, built before repair from the synchroniser's last flop
+set pix_reset_sync      {u_pix_reset.u_sync.q$_DFF_PN0_}
+set reset_leaf_cell     sg13g2_buf_4
+set reset_upper_cell    sg13g2_buf_8
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
