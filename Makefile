@@ -183,7 +183,8 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j 4 --out $(BUILD)/signoff/coverage
 
 ci: lint model-test cases-check xcheck function mutants coverage check-floorplan early \
-    gds scan-sim equiv check-layout check-ties test-layout test-power final-lint test-compare final-compare test-final
+    gds scan-sim equiv check-layout check-ties test-layout test-power final-lint test-compare final-compare test-final \
+    test-reroute
 
 # ----------------------------------------------------------------------------
 # Sign-off
