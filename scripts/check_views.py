@@ -4,7 +4,10 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import csv
 import hashlib
+import io
+import json
 import os
 import re
 import sys
@@ -12,6 +15,11 @@ import time
 import tomllib
 
 SLACK_TOLERANCE_NS = 0.001
+SIGNOFF_TOLERANCE_NS = 0.005
+# Sign-off's capacitance factors on the kit's nominal extraction rules
+CAPACITANCE_FACTORS = {"slow": 1.12, "fast": 0.88}
+# Six significant digits in the written file
+CAPACITANCE_TOLERANCE = 1e-5
 OBSTRUCTION_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
 CORNERS = ["slow", "fast"]
@@ -341,22 +349,87 @@ def read_slack_table(path):
 
 def check_slack(report, folder, modes):
     for mode in modes:
-        project = read_slack_table(os.path.join(folder, f"{mode}_project.txt"))
-        standalone = read_slack_table(os.path.join(folder, f"{mode}_standalone.txt"))
-        faults = []
-        for key in sorted(set(project) | set(standalone)):
-            if key not in project or key not in standalone:
-                faults.append(f"{' '.join(key)} only in the {'project' if key in project else 'stand-alone'} SDC")
-                continue
-            if abs(project[key] - standalone[key]) > SLACK_TOLERANCE_NS:
-                faults.append(f"{' '.join(key)} {project[key]:+.4f} ns against {standalone[key]:+.4f} ns")
-        worst = {}
-        for (corner, check, _), slack in standalone.items():
-            worst[(corner, check)] = min(slack, worst.get((corner, check), slack))
-        report.result(f"sdc {mode} slack", not faults,
-                      f"{len(project)} worst slacks compared at {SLACK_TOLERANCE_NS * 1000:g} ps; "
-                      + ", ".join(f"{corner} {check} {value:+.4f}" for (corner, check), value in sorted(worst.items()))
-                      + ("" if not faults else f"; {len(faults)} differ: " + "; ".join(faults[:4])))
+        for table_name in [mode] + [f"{mode}_{corner}" for corner in CORNERS]:
+            project = read_slack_table(os.path.join(folder, f"{table_name}_project.txt"))
+            standalone = read_slack_table(os.path.join(folder, f"{table_name}_standalone.txt"))
+            faults = []
+            for key in sorted(set(project) | set(standalone)):
+                if key not in project or key not in standalone:
+                    faults.append(f"{' '.join(key)} only in the {'project' if key in project else 'stand-alone'} SDC")
+                    continue
+                if abs(project[key] - standalone[key]) > SLACK_TOLERANCE_NS:
+                    faults.append(f"{' '.join(key)} {project[key]:+.4f} ns against {standalone[key]:+.4f} ns")
+            worst = worst_by_check(standalone)
+            report.result(f"sdc {table_name.replace('_', ' ')} slack", not faults,
+                          f"{len(project)} worst slacks compared at {SLACK_TOLERANCE_NS * 1000:g} ps; "
+                          + ", ".join(f"{corner} {check} {value:+.4f}" for (corner, check), value in sorted(worst.items()))
+                          + ("" if not faults else f"; {len(faults)} differ: " + "; ".join(faults[:4])))
+
+
+def worst_by_check(table):
+    worst = {}
+    for (corner, check, _), slack in table.items():
+        worst[(corner, check)] = min(slack, worst.get((corner, check), slack))
+    return worst
+
+
+def read_signoff(path, name):
+    """Sign-off's worst slacks: {(mode, corner, check): ns} from a report, or {(None, None, check): ns}
+    over every mode and corner from the record of runs."""
+    if path.endswith(".json"):
+        try:
+            figures = json.loads(read_text(path))["figures"]
+        except (ValueError, KeyError) as error:
+            raise ReadError(f"{path}: no figures ({error})")
+        found = {}
+        for key, value in figures.items():
+            match = re.fullmatch(r"(setup|hold)_slack_(\w+?)_(slow|fast)_\w+_ns", key)
+            if match and match.group(2) in MODES:
+                found[(match.group(2), match.group(3), match.group(1))] = float(value)
+        if len(found) != len(MODES) * len(CORNERS) * 2:
+            raise ReadError(f"{path}: {len(found)} worst slacks by mode, corner and check, not "
+                            f"{len(MODES) * len(CORNERS) * 2}")
+        return found
+    rows = list(csv.DictReader(io.StringIO(read_text(path))))
+    found = {(None, None, row["figure"][:-len("_slack_ns")]): float(row["value"]) for row in rows
+             if row.get("name") == name and row.get("figure") in ("setup_slack_ns", "hold_slack_ns")}
+    if len(found) != 2:
+        raise ReadError(f"{path}: no setup_slack_ns and hold_slack_ns rows of {name}")
+    return found
+
+
+# Worst setup and hold of the views, each mode and corner timed in a session
+# of its own with its own stand-alone SDC, against sign-off's
+def check_signoff(report, folder, path, name):
+    signoff = read_signoff(path, name)
+    views = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            table = read_slack_table(os.path.join(folder, f"{mode}_{corner}_standalone.txt"))
+            for (table_corner, check), slack in worst_by_check(table).items():
+                if table_corner != corner:
+                    raise ReadError(f"{mode}_{corner}_standalone.txt: a row of the {table_corner} corner")
+                views[(mode, corner, check)] = slack
+    if len(views) != len(MODES) * len(CORNERS) * 2:
+        raise ReadError(f"{folder}: {len(views)} worst slacks, not {len(MODES) * len(CORNERS) * 2}")
+    if all(key[0] is None for key in signoff):
+        for check in ("setup", "hold"):
+            worst = min(slack for key, slack in views.items() if key[2] == check)
+            views[(None, None, check)] = worst
+    rows = []
+    faults = []
+    for key in sorted(signoff, key=lambda key: (str(key[0]), str(key[1]), key[2])):
+        mode, corner, check = key
+        view, theirs = views[key], signoff[key]
+        label = " ".join(part for part in (mode, corner, check) if part) if mode else f"all {check}"
+        rows.append(f"{label} {view:+.4f} against {theirs:+.4f}")
+        if abs(view - theirs) > SIGNOFF_TOLERANCE_NS:
+            faults.append(f"{label} differs by {(view - theirs) * 1000:+.1f} ps")
+        if theirs >= 0 > view:
+            faults.append(f"{label} negative where sign-off is not")
+    report.result("signoff slack", not faults,
+                  f"{len(signoff)} worst slacks (ns) within {SIGNOFF_TOLERANCE_NS * 1000:g} ps of {path}: "
+                  + ", ".join(rows) + ("" if not faults else "; " + "; ".join(faults)))
 
 
 # ----------------------------------------------------------------------------
@@ -548,7 +621,70 @@ def check_netlist(report, views, design, layout, flow_netlist):
     return ports
 
 
-def check_spef(report, views, design):
+def spef_capacitance(line, section):
+    """The capacitance of a *D_NET or *CAP line, or None for any other line."""
+    if line.startswith("*D_NET "):
+        return line.split()[-1]
+    if section == "*CAP" and line.strip() and not line.startswith("*"):
+        return line.split()[-1]
+    return None
+
+
+def compare_spef(nominal_path, path, factor):
+    """Faults of a corner's SPEF against the nominal one it was scaled from."""
+    faults = []
+    counts = {"nets": 0, "capacitances": 0, "notes": 0}
+    section = None
+    try:
+        nominal_file, corner_file = open(nominal_path), open(path)
+    except OSError as error:
+        raise ReadError(f"{error.filename}: {error.strerror}")
+    with nominal_file, corner_file:
+        number = 0
+        for corner_line in corner_file:
+            if corner_line.startswith("//"):
+                counts["notes"] += 1
+                if f"times {factor:g}" not in corner_line:
+                    faults.append(f"note without the factor {factor:g}: {corner_line.strip()}")
+                continue
+            number += 1
+            nominal_line = nominal_file.readline()
+            if not nominal_line:
+                faults.append(f"line {number} beyond the nominal file's end")
+                break
+            if nominal_line[:1] == "*":
+                section = nominal_line.split(None, 1)[0]
+                if section == "*D_NET":
+                    counts["nets"] += 1
+            wanted = spef_capacitance(nominal_line, section)
+            if wanted is None:
+                if corner_line != nominal_line:
+                    faults.append(f"line {number} differs: '{corner_line.strip()[:50]}' against "
+                                  f"'{nominal_line.strip()[:50]}'")
+            else:
+                got = spef_capacitance(corner_line, section)
+                head, nominal_head = corner_line.rsplit(None, 1)[0], nominal_line.rsplit(None, 1)[0]
+                counts["capacitances"] += 1
+                try:
+                    scaled = float(wanted) * factor
+                    good = head == nominal_head and abs(float(got) - scaled) <= CAPACITANCE_TOLERANCE * scaled + 1e-12
+                except (TypeError, ValueError):
+                    good = False
+                if not good:
+                    faults.append(f"line {number}: '{corner_line.strip()[:50]}', nominal "
+                                  f"'{nominal_line.strip()[:50]}' times {factor:g}")
+            if len(faults) >= 5:
+                break
+        else:
+            if nominal_file.readline():
+                faults.append(f"ends at line {number}, before the nominal file")
+    if counts["notes"] != 1 and not faults:
+        faults.append(f"{counts['notes']} notes of the factor, not 1")
+    return counts, faults
+
+
+def check_spef(report, views, design, nominal):
+    nominal = nominal or os.path.join(views, "work", f"{design}_nominal.spef")
     for corner in CORNERS:
         path = os.path.join(views, f"{design}_{corner}.spef")
         nets = 0
@@ -564,6 +700,13 @@ def check_spef(report, views, design):
             raise ReadError(f"{path}: {error.strerror}")
         report.result(f"spef {corner}", name == design and nets > 0, f"design {name}, {nets} nets")
 
+        factor = CAPACITANCE_FACTORS[corner]
+        counts, faults = compare_spef(nominal, path, factor)
+        report.result(f"spef {corner} scale", not faults and counts["nets"] == nets and counts["capacitances"] > 0,
+                      f"{counts['capacitances']} capacitances of {counts['nets']} nets equal the nominal "
+                      f"extraction's times {factor:g}, all else equal"
+                      + ("" if not faults else f"; faults: " + "; ".join(faults)))
+
 
 # ----------------------------------------------------------------------------
 # Main
@@ -571,13 +714,17 @@ def check_spef(report, views, design):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views against the routed layout.")
-    parser.add_argument("what", choices=["all", "lef", "liberty", "sdc", "slack", "netlist", "spef"])
+    parser.add_argument("what", choices=["all", "lef", "liberty", "sdc", "slack", "netlist", "spef", "signoff"])
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the flow")
     parser.add_argument("--netlist", help="final netlist of the flow")
     parser.add_argument("--slack", help="folder of the slack tables")
     parser.add_argument("--modes", nargs="+", default=MODES, help="modes whose slack tables are compared")
     parser.add_argument("--config", default="signoff/dingle_tps.toml", help="sign-off configuration")
+    parser.add_argument("--signoff", help="sign-off report.json, or the record of runs (CSV) with --name")
+    parser.add_argument("--name", default="dingle_tps", help="configuration name in the record of runs")
+    parser.add_argument("--nominal", help="nominal SPEF that the corners' files were scaled from; "
+                        "default work/DESIGN_nominal.spef in the views folder")
     args = parser.parse_args()
 
     report = Report()
@@ -597,12 +744,16 @@ def main():
             if not args.slack:
                 raise ReadError("--slack is needed")
             check_slack(report, args.slack, args.modes)
+        if args.what == "signoff":
+            if not args.slack or not args.signoff:
+                raise ReadError("--slack and --signoff are needed")
+            check_signoff(report, args.slack, args.signoff, args.name)
         if args.what in ("all", "liberty"):
             sdc = StandaloneSdc(os.path.join(args.views, f"{design}_{MODEL_MODE}.sdc"))
             untimed = list(check_liberty(report, args.views, design, layout, sdc))
             check_untimed(report, untimed, sdc, allowed_untimed(args.config))
         if args.what in ("all", "spef"):
-            check_spef(report, args.views, design)
+            check_spef(report, args.views, design, args.nominal)
     except (ReadError, OSError, ValueError, tomllib.TOMLDecodeError) as error:
         report.result("read", False, str(error))
     report.note("time", f"{time.time() - start:.1f} s")

@@ -17,7 +17,9 @@ CHECK="$PYTHON scripts/check_views.py"
 start=$(date +%s)
 rm -rf "$OUT"
 mkdir -p "$OUT/logs"
-for view in "$VIEWS/$DESIGN".{lef,v} "$VIEWS/${DESIGN}"_{slow,fast}.{lib,spef} "$VIEWS/${DESIGN}"_{func,shift}.sdc; do
+VIEW_FILES=("$VIEWS/$DESIGN".{lef,v} "$VIEWS/${DESIGN}"_{slow,fast}.{lib,spef} "$VIEWS/${DESIGN}"_{func,shift}.sdc
+            "$VIEWS/${DESIGN}"_{func,shift}_{slow,fast}.sdc)
+for view in "${VIEW_FILES[@]}" "$VIEWS/work/${DESIGN}_nominal.spef"; do
     [[ -f $view ]] || { echo "FAIL  no view $view: run make views first"; exit 1; }
 done
 
@@ -26,7 +28,7 @@ done
 bad() {
     local folder=$OUT/$1 file=$2 view
     mkdir -p "$folder"
-    for view in "$VIEWS/$DESIGN".{lef,v} "$VIEWS/${DESIGN}"_{slow,fast}.{lib,spef} "$VIEWS/${DESIGN}"_{func,shift}.sdc; do
+    for view in "${VIEW_FILES[@]}"; do
         ln -sf "$(realpath "$view")" "$folder/"
     done
     rm -f "$folder/$file"
@@ -135,6 +137,19 @@ edit "$L.v" "$file" "t.replace('input scan_en;', 'input scan_enable;', 1)"
 expect netlist_other     fail "netlist"             netlist --views "$(dirname "$file")" "${REAL[@]}"
 
 # ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+NOMINAL=(--nominal "$VIEWS/work/${DESIGN}_nominal.spef")
+expect spef_real         pass ""                    spef --views "$VIEWS" "${REAL[@]}" "${NOMINAL[@]}"
+file=$(bad spef_nominal ${DESIGN}_slow.spef)
+ln -s "$(realpath "$VIEWS/work/${DESIGN}_nominal.spef")" "$file"
+expect spef_nominal      fail "spef slow scale"     spef --views "$(dirname "$file")" "${REAL[@]}" "${NOMINAL[@]}"
+file=$(bad spef_swapped ${DESIGN}_fast.spef)
+ln -s "$(realpath "${L}_slow.spef")" "$file"
+expect spef_swapped      fail "spef fast scale"     spef --views "$(dirname "$file")" "${REAL[@]}" "${NOMINAL[@]}"
+
+# ----------------------------------------------------------------------------
 # Slack against the project's SDC
 # ----------------------------------------------------------------------------
 
@@ -142,11 +157,11 @@ expect netlist_other     fail "netlist"             netlist --views "$(dirname "
 # its own
 slack=$OUT/slack
 mkdir -p "$slack"
-cp "$VIEWS/check/func_project.txt" "$slack/"
+cp "$VIEWS/check/func_project.txt" "$VIEWS"/check/func_{slow,fast}_{project,standalone}.txt "$slack/"
 edit "${L}_func.sdc" "$slack/changed_func.sdc" \
     "__import__('re').sub(r'(set_output_delay -clock fab_clk [^\n]*-min )0\.0( \[get_ports \{\n    pt_out)', r'\g<1>0.005\2', t, count=1)"
-if SLACK_SDC=$slack/changed_func.sdc SLACK_OUT=$slack/func_standalone.txt $PNR scripts/sdc_slack.tcl \
-        > "$OUT/logs/slack_changed.log" 2>&1; then
+if VIEWS_STEP=slack SLACK_CORNERS='slow fast' SLACK_SDC=$slack/changed_func.sdc SLACK_OUT=$slack/func_standalone.txt \
+        $PNR flow/views.tcl > "$OUT/logs/slack_changed.log" 2>&1; then
     expect slack_changed fail "sdc func slack"      slack --views "$VIEWS" "${REAL[@]}" --slack "$slack" --modes func
 else
     cases=$((cases + 1)); wrong=$((wrong + 1))
@@ -154,6 +169,40 @@ else
 fi
 expect slack_real        pass ""                    slack --views "$VIEWS" "${REAL[@]}" --slack "$VIEWS/check"
 expect slack_missing     fail "read"                slack --views "$VIEWS" "${REAL[@]}" --slack "$OUT/none"
+
+# ----------------------------------------------------------------------------
+# Slack against sign-off
+# ----------------------------------------------------------------------------
+
+# Sign-off reports made from the views' own worst slacks, then moved
+signoff=$OUT/signoff
+mkdir -p "$signoff"
+$PYTHON - "$VIEWS/check" "$signoff" <<'EOF' || { echo "FAIL  could not build the sign-off reports"; exit 1; }
+import json, sys
+folder, out = sys.argv[1:]
+figures = {}
+for mode in ("func", "shift"):
+    for corner, name in (("slow", "slow_1p08V_125C"), ("fast", "fast_1p32V_m40C")):
+        for line in open(f"{folder}/{mode}_{corner}_standalone.txt"):
+            if line.startswith("#") or not line.strip():
+                continue
+            _, check, _, slack = line.split()
+            key = f"{check}_slack_{mode}_{name}_ns"
+            figures[key] = min(float(slack), figures.get(key, float(slack)))
+json.dump({"figures": figures}, open(f"{out}/equal.json", "w"))
+moved = dict(figures, hold_slack_shift_fast_1p32V_m40C_ns=figures["hold_slack_shift_fast_1p32V_m40C_ns"] + 0.006)
+json.dump({"figures": moved}, open(f"{out}/moved.json", "w"))
+del figures["setup_slack_func_slow_1p08V_125C_ns"]
+json.dump({"figures": figures}, open(f"{out}/short.json", "w"))
+setup = min(value for key, value in moved.items() if key.startswith("setup"))
+hold = min(value for key, value in figures.items() if key.startswith("hold"))
+with open(f"{out}/record.csv", "w") as handle:
+    handle.write(f"name,figure,value\ndingle_tps,setup_slack_ns,{setup}\ndingle_tps,hold_slack_ns,{hold}\n")
+EOF
+expect signoff_equal     pass ""                    signoff --views "$VIEWS" "${REAL[@]}" --slack "$VIEWS/check" --signoff "$signoff/equal.json"
+expect signoff_moved     fail "signoff slack"       signoff --views "$VIEWS" "${REAL[@]}" --slack "$VIEWS/check" --signoff "$signoff/moved.json"
+expect signoff_short     fail "read"                signoff --views "$VIEWS" "${REAL[@]}" --slack "$VIEWS/check" --signoff "$signoff/short.json"
+expect signoff_record    pass ""                    signoff --views "$VIEWS" "${REAL[@]}" --slack "$VIEWS/check" --signoff "$signoff/record.csv"
 
 if [[ $wrong -gt 0 ]]; then
     echo "view tests FAILED: $wrong of $cases not as expected"
