@@ -40,10 +40,15 @@ are those of the base revision.
      - timing models of the func mode at 1.08 V, 125 C and 1.32 V, -40 C
      - 2.9 MB each
    * - ``dingle_tps_slow.spef``, ``dingle_tps_fast.spef``
-     - parasitics of the routed block
-     - 274 MB each
+     - parasitics of the routed block, with the capacitance of each corner
+     - 176 MB each
    * - ``dingle_tps_func.sdc``, ``dingle_tps_shift.sdc``
-     - constraints of each mode, every value and port written out
+     - constraints of each mode for both corners, every value and port
+       written out
+     - 64 kB each
+   * - ``dingle_tps_func_slow.sdc``, ``dingle_tps_func_fast.sdc``,
+       ``dingle_tps_shift_slow.sdc``, ``dingle_tps_shift_fast.sdc``
+     - constraints of each mode for one corner alone
      - 64 kB each
 
 2 Pins
@@ -300,7 +305,7 @@ The base revision is the routed block of run corrected_base, laid out by
 the flow at commit 5fae205 from the RTL of commit 714aaea, which adds the
 provisional labels to the core labeler. It is built to GDS by ``make gds``
 into build/flow, and its views by ``make views`` into build/views, which
-takes about three minutes on two threads.
+takes about eight minutes on two threads.
 
 The final revision adds the height-step barrier of the Dingle-TPS
 Specification, section 9. It is built by ``make final-gds`` as an ECO on the
@@ -326,30 +331,71 @@ the two side by side once the base's grid is built.
 7.1 Build
 ---------
 
-Each view comes from the routed database and the committed constraints, in
-sessions of the layout tool.
+Each view comes from the routed layout and the committed constraints, in
+sessions of the layout tool, except the extraction, which runs in OpenROAD
+as the sign-off command's does. The layout tool's own extraction gave 2.2%
+more wire capacitance on the final revision, and its worst setup path at the
+slow corner read 60 ps below sign-off's.
 
 * The abstract is written with every used layer blocked over the die. Its
   TopMetal1 obstruction is dropped, since that layer holds only the supply
   straps, which are pins.
-* The parasitics are extracted with the kit's extraction rules, as the flow
-  extracts them, and with the cut resistances of the technology LEF.
-* Each SDC is the project's SDC run on the routed block with both corners'
-  parasitics and written out command by command. It names the reference
-  register of each clock and sources no file.
-* Each timing model is written in a session of its own corner, from the
-  func SDC without its set_driving_cell command, because a driver on the
-  clock ports would be counted into every arc.
+* The parasitics are extracted once from the routed DEF with the kit's
+  extraction rules, which are nominal, and with the cut resistances of the
+  technology LEF. Each corner's SPEF is that extraction with each ground
+  and coupling capacitance, and each net's total, multiplied by the factor
+  of its corner in the table below. Resistance is left as extracted, and the
+  header keeps ``*C_UNIT 1 PF``. A comment line below the header names the
+  factor.
+* Each mode has two kinds of SDC. The file of the mode
+  (``dingle_tps_func.sdc``) is the project's SDC run on the routed block with
+  both corners' parasitics, and the file of a mode and corner
+  (``dingle_tps_func_slow.sdc``) is the same run with that corner alone, as
+  sign-off times each corner. Each is written out command by command, names
+  the reference register of each clock and sources no file.
+* Each timing model is written in a session of its own corner, from the func
+  SDC of that corner without its set_driving_cell command, because a driver
+  on the clock ports would be counted into every arc.
+* The timing models and every timing session of the views read the Liberty
+  files that sign-off reads, which are the platform's where the platform has
+  them and the kit's otherwise. The kit's standard-cell files (revision
+  0.1.4) read about 150 ps slower than the platform's (0.1.3) on the final
+  revision's worst setup path at the slow corner.
+
+The table gives each corner's factor, which the sign-off command applies to
+the kit's rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Liberty
+     - Capacitance factor
+     - Resistance
+   * - slow
+     - 1.08 V, 125 C
+     - 1.12
+     - as extracted
+   * - fast
+     - 1.32 V, -40 C (SRAM -55 C)
+     - 0.88
+     - as extracted
+
+The factors and the scaling are kept in flow/corner_rc.tcl, which the views
+and the flow's timing sessions share. Its procedure read_corner_parasitics
+writes the last extraction, scales it for each corner with
+scripts/scale_spef.py and reads each file for its own corner.
 
 7.2 Checks
 ----------
 
 ``make views`` checks each view against the routed DEF after writing it, and
-``make views-test`` runs the same checks on the real views and on 19 bad
-ones, damaged copies or missing files, each of which must fail. The checks
-are given below with their results on the base revision; the final
-revision's views (make final-views) pass the same checks, with 173,443 nets
-in each SPEF.
+``make views-test`` runs the same checks on the real views and on 23 bad
+ones, damaged copies, swapped files or missing files, each of which must
+fail. tests/views/run.sh tests the SPEF scaling itself on a small file, with
+seven bad inputs and eight badly scaled files. The checks are given below
+with their results on the base revision. The final revision's views (make
+final-views) pass the same checks, with 173,405 nets in each SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -370,9 +416,11 @@ in each SPEF.
        substituted command other than a query, and no port that the
        netlist lacks
    * - sdc slack
-     - the final netlist with both SPEF files gives, per corner, check and
-       path group, the same worst slack under the stand-alone SDC as under
-       the project's, within 1 ps (14 slacks a mode)
+     - the final netlist with the views' SPEF gives, per corner, check and
+       path group, the same worst slack under each stand-alone SDC as under
+       the project's, within 1 ps, both for the file of the mode (both
+       corners in one session, 14 slacks) and for the file of each mode and
+       corner (that corner alone, 7 slacks)
    * - liberty
      - each model has every port once with its direction, both clocks with
        a period check, setup and hold arcs of its own clock on every timed
@@ -383,12 +431,22 @@ in each SPEF.
        ahb_hresp) and the 38 unread inputs (ahb_htrans[0], ahb_hwdata[31:27]
        and bits 15 to 12 of each hs_tdata lane)
    * - spef
-     - each file names the design and holds its 152,245 nets
+     - each file names the design and holds its 152,207 nets, and every
+       capacitance in it equals the nominal extraction's times the factor
+       of its corner within 10 ppm, every other line being equal (4,377,789
+       capacitances a file)
+   * - signoff slack
+     - (``make views-signoff``, after a sign-off run of the same layout)
+       each mode's worst setup and hold slack at each corner, timed as in
+       section 7.4, is within 5 ps of sign-off's, and none is negative
+       where sign-off's is not
 
 A stand-alone SDC whose frame-buffer output hold budget was moved by 5 ps
-failed the slack check, on the fab_clk hold slack at the slow corner
-(+0.3255 ns against +0.3305 ns). At the fast corner the worst fab_clk hold
-is a register path inside the block, which the budget does not touch.
+failed the slack check on the fab_clk hold slack at both corners (+0.3474 ns
+against +0.3524 ns at the slow corner). A SPEF of nominal capacitance in
+place of the slow corner's, and the slow corner's file in place of the fast
+one's, failed the spef check, and a sign-off report moved by 6 ps at one
+mode and corner failed the signoff slack check.
 
 7.3 Caveats
 -----------
@@ -399,18 +457,104 @@ model writer leaves out path exceptions given with -to, which here are the
 bounds and hold exceptions between the two clocks, so a model may be
 tighter than the block.
 
-The kit provides one set of extraction rules, at nominal RC, so both SPEF
-files carry the same values. The sign-off command times the slow corner
-with maximum and the fast corner with minimum RC, about 11% either side of
-nominal. Timing from these files therefore differs from the sign-off
-figures, most at fast-corner hold.
+The corner factors hold for the kit's extraction rules of this release. A
+reader that times the SPEF files with other Liberty files than those of
+section 7.1, such as the kit's revision 0.1.4, will read other slacks than
+sign-off's.
 
-Sign-off times each corner in a session of its own, in which the project's
-SDC picks the reference register for that corner alone. The stand-alone
-files pick one register for both corners, so at one corner alone their
-worst slacks differ from the project's by up to 51 ps (fab_clk hold at the
-slow corner, where the stand-alone file gives +0.325 ns and the project's
-SDC +0.275 ns).
+The file of a mode picks one reference register for both corners, and the
+project's SDC picks one for each corner alone. Timed at one corner alone,
+the file of the mode read within 3.3 ps of the project's SDC on release
+1.0's layouts (fab_clk setup at the fast corner of the final revision),
+where the earlier views, with nominal parasitics and the kit's Liberty, had
+differed by 51 ps. A session that times one corner should read the file of
+that mode and corner, which the sdc slack check holds within 1 ps.
+
+7.4 Slack of the views
+----------------------
+
+Each mode was timed at each corner in a session of its own, as sign-off
+times it, from the final netlist, the corner's SPEF and the SDC of the mode
+and corner. The table gives the worst slack over every path group against
+sign-off's. The views were built from release 1.0's layouts (base: run
+corrected_base, commit 5fae205; final: run final_revision, commit 0156183
+with the reroute stage of commit f59c6d9). Sign-off's figures of the final
+revision come from its whole run on the layout before the reroute stage,
+in which one net (net42174) lacked part of its parasitics. Those of the base
+are the worst over every mode and corner in the record of runs, since its
+per-corner figures were not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Base, views (ns)
+     - Final, views (ns)
+     - Final, sign-off (ns)
+     - Final, difference (ps)
+   * - func
+     - slow
+     - setup
+     - +0.0479
+     - +0.0685
+     - +0.0693
+     - -0.8
+   * - func
+     - slow
+     - hold
+     - +0.1998
+     - +0.2432
+     - +0.2473
+     - -4.1
+   * - func
+     - fast
+     - setup
+     - +1.8821
+     - +1.9652
+     - +1.9651
+     - +0.1
+   * - func
+     - fast
+     - hold
+     - +0.0597
+     - +0.0647
+     - +0.0648
+     - -0.1
+   * - shift
+     - slow
+     - setup
+     - +21.1508
+     - +20.1726
+     - +20.1720
+     - +0.6
+   * - shift
+     - slow
+     - hold
+     - +0.1998
+     - +0.1700
+     - +0.1700
+     - -0.1
+   * - shift
+     - fast
+     - setup
+     - +27.8054
+     - +27.4653
+     - +27.4657
+     - -0.4
+   * - shift
+     - fast
+     - hold
+     - +0.0274
+     - +0.0435
+     - +0.0434
+     - +0.1
+
+Over every mode and corner, the base's views read +0.0479 ns of setup and
++0.0274 ns of hold, against sign-off's +0.0472 ns and +0.0274 ns. With the
+nominal parasitics of the earlier views, shift hold at the fast corner read
+-0.013 ns on the base and -0.022 ns on the final revision.
 
 8 Measured limits
 =================
@@ -441,15 +585,10 @@ corrected_base; final: run final_revision, runs/final_revision.rst).
      - +0.027 ns
      - +0.043 ns
      - sign-off
-   * - Hold in shift at the fast corner with these views' parasitics
-     - -0.013 ns, from scan_en to the scan enable of the pixel reset
-       synchroniser's second stage
-     - -0.022 ns
-     - views check
-   * - func mode with these views' parasitics
-     - setup +0.062 ns (slow), hold +0.071 ns (fast)
-     - setup +0.061 ns (slow), hold +0.073 ns (fast)
-     - views check
+   * - Worst setup and hold slack with the views, all modes and corners
+     - +0.048 ns, +0.027 ns
+     - +0.069 ns, +0.043 ns
+     - views, section 7.4
    * - Static IR drop at the feed points of section 4
      - 0.251% VDD, 0.268% VSS
      - 0.289% VDD, 0.327% VSS
