@@ -5,9 +5,15 @@
 DECKS_GDS        ?= build/flow/final.gds
 DECKS_TOP        ?= dingle_tps
 DECKS_OUT        ?= build/decks
-DECKS_THREADS    ?= 1
-DECKS_RUN_MODE   ?= deep
 DECKS_TIME_LIMIT ?= 21600
+
+# Pinned run settings
+# These take no value from the environment, only from the make command line,
+# because a stray DECKS_THREADS would change the load on a shared machine.
+# Deep mode uses the threads in its hierarchical processor. Neither kit deck
+# has a tiled mode.
+DECKS_THREADS    := 1
+DECKS_RUN_MODE   := deep
 
 export DECKS_THREADS DECKS_RUN_MODE DECKS_TIME_LIMIT
 

@@ -12,6 +12,7 @@ IN=$OUT/inputs
 RUN=scripts/run_decks.sh
 COUNT="$PYTHON scripts/count_markers.py"
 KIT=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+export DECKS_THREADS=1 DECKS_RUN_MODE=deep
 
 rm -rf "$OUT"
 mkdir -p "$OUT/logs"
@@ -76,6 +77,29 @@ expect antenna_wrong_top     fail "FAIL  antenna: "  $RUN antenna $IN/wrong_top.
 expect extra_garbage         fail "FAIL  extra: klayout exit" $RUN extra $IN/garbage.gds decks_test $OUT/extra_garbage
 expect antenna_garbage       fail "FAIL  antenna: klayout exit" $RUN antenna $IN/garbage.gds decks_test $OUT/antenna_garbage
 expect extra_time_out        fail "time-out after 2 s" env DECKS_TIME_LIMIT=2 $RUN extra $IN/extra_clean.gds decks_test $OUT/extra_time_out
+
+# Run settings that must not reach a deck
+expect threads_unset         fail "thread count '' is not"    env -u DECKS_THREADS $RUN extra $IN/extra_clean.gds decks_test $OUT/threads_unset
+expect threads_zero          fail "thread count '0' is not"   env DECKS_THREADS=0 $RUN antenna $IN/antenna_clean.gds decks_test $OUT/threads_zero
+expect threads_word          fail "thread count 'four' is not" env DECKS_THREADS=four $RUN extra $IN/extra_clean.gds decks_test $OUT/threads_word
+expect threads_over_cores    fail "cores here"                env DECKS_THREADS=$(( $(nproc) + 1 )) $RUN extra $IN/extra_clean.gds decks_test $OUT/threads_over
+expect mode_tiled            fail "neither deep nor flat"     env DECKS_RUN_MODE=tiled $RUN extra $IN/extra_clean.gds decks_test $OUT/mode_tiled
+expect mode_unset            fail "neither deep nor flat"     env -u DECKS_RUN_MODE $RUN antenna $IN/antenna_clean.gds decks_test $OUT/mode_unset
+
+# The environment can't change the pinned settings of decks.mk
+expect make_pinned           pass "flat, 1 thread(s)"         env DECKS_THREADS=5 DECKS_RUN_MODE=deep make -s -f decks.mk decks-extra \
+    DECKS_RUN_MODE=flat DECKS_GDS=$IN/extra_clean.gds DECKS_TOP=decks_test DECKS_OUT=$OUT/make_pinned
+grep -q "^threads  *1$" $OUT/make_pinned/extra/extra.settings || { wrong=$((wrong + 1)); echo "WRONG  make_pinned: no 1 thread in the settings"; }
+grep -q "^run_mode  *flat$" $OUT/make_pinned/extra/extra.settings || { wrong=$((wrong + 1)); echo "WRONG  make_pinned: no flat mode in the settings"; }
+grep -q "^peak_rss_kb  *[0-9][0-9]*$" $OUT/make_pinned/extra/extra.settings || { wrong=$((wrong + 1)); echo "WRONG  make_pinned: no peak memory in the settings"; }
+
+# A deck that does not take the settings it is given
+mkdir -p "$OUT/deaf_kit" "$OUT/flat_kit"
+printf '%s\n' "source(\$input, \$topcell)" "report('deaf', \$report)" > "$OUT/deaf_kit/sg13g2_maximal.drc"
+printf '%s\n' "source(\$input, \$topcell)" "report('flat', \$report)" "puts 'Klayout will use 1 thread(s)'" "puts 'flat mode is enabled'" \
+    > "$OUT/flat_kit/sg13g2_maximal.drc"
+expect deck_ignores_threads  fail "does not confirm 1 thread(s)" env DECKS_KIT="$OUT/deaf_kit" $RUN extra $IN/extra_clean.gds decks_test $OUT/deck_deaf
+expect deck_ignores_mode     fail "does not confirm deep mode"   env DECKS_KIT="$OUT/flat_kit" $RUN extra $IN/extra_clean.gds decks_test $OUT/deck_flat
 
 # A kit deck that the closing notes' sed no longer fits
 mkdir -p "$OUT/changed_kit"
