@@ -381,8 +381,8 @@ the kit's rules.
      - 0.88
      - as extracted
 
-The factors and the scaling are kept in flow/corner_rc.tcl, which the views
-and the flow's timing sessions share. Its procedure read_corner_parasitics
+The factors and the scaling are kept in flow/corner_rc.tcl, which the flow's
+own timing sessions can source too. Its procedure read_corner_parasitics
 writes the last extraction, scales it for each corner with
 scripts/scale_spef.py and reads each file for its own corner.
 
@@ -551,8 +551,12 @@ per-corner figures were not kept.
      - +0.0434
      - +0.1
 
-Over every mode and corner, the base's views read +0.0479 ns of setup and
-+0.0274 ns of hold, against sign-off's +0.0472 ns and +0.0274 ns. With the
+The largest difference, 4.1 ps of func hold at the slow corner, comes from
+the layout tool's timer, which gives a smaller slew at the output of one
+a22oi gate on the path into line memory 4. OpenROAD's timer reads the same
+views at +0.2473 ns, equal to sign-off. Over every mode and corner, the
+base's views read +0.0479 ns of setup and +0.0274 ns of hold, against
+sign-off's +0.0472 ns and +0.0274 ns. With the
 nominal parasitics of the earlier views, shift hold at the fast corner read
 -0.013 ns on the base and -0.022 ns on the final revision.
 
