@@ -372,6 +372,61 @@ def case_lanes():
     return case
 
 
+def case_reuse():
+    case = Case("reuse", 1014)
+
+    # Small parcels one row apart in the first word of their rows, each
+    # shifted from the last, so that every parcel takes the label that the
+    # one above released in the empty row between them. The posts hold
+    # labels 1 to 46 for the whole frame, so the parcels take label 47.
+    scene = Scene(256, 48, plane=(0, 0, 100))
+    for post in range(46):
+        scene.box(16 + 4 * post, 1, 2, 46, 600)
+    for parcel in range(14):
+        scene.box(1 if parcel % 2 == 0 else 6, 4 + 3 * parcel, 4, 2, 600)
+    case.frame(scene, depth=0)
+    return case
+
+
+def case_freecount():
+    case = Case("freecount", 1015)
+
+    # The posts and the bar's edge hold all but 12 core labels once word 50
+    # of row 9 has taken new labels for its second and third runs, which
+    # the bar's notches, two pixels wide, cut apart. The first pixel of the
+    # narrow post in word 51 then finds no label free above the reserve of
+    # 12, so it stays unlabelled in that row.
+    scene = Scene(512, 24, plane=(0, 0, 100))
+    for post in range(47):
+        scene.box(2 + 8 * post, 2, 4, 19, 600)
+    scene.box(394, 8, 16, 3, 600)
+    scene.parcels[8, 402:404] = 0
+    scene.parcels[10, 405:407] = 0
+    scene.box(412, 8, 2, 7, 600)
+    case.frame(scene, depth=3)
+    return case
+
+
+def case_spares():
+    case = Case("spares", 1016)
+
+    # One draw of boxes and bars two pixels wide at DEPTH 8, so that many
+    # non-core pixels take provisional labels. In word 11 of row 27 the
+    # pixels choose between the left neighbour's provisional label and
+    # another provisional label above.
+    boxes = random.Random(10285)
+    scene = Scene(128, 48, plane=(0, 0, 120))
+    for _ in range(boxes.randint(15, 70)):
+        if boxes.random() < 0.4:
+            width, height = boxes.choice(((2, boxes.randint(3, 12)), (boxes.randint(3, 12), 2)))
+        else:
+            width, height = boxes.randint(3, 16), boxes.randint(3, 12)
+        scene.box(boxes.randint(0, 127 - width), boxes.randint(0, 47 - height), width, height,
+                  boxes.randint(200, 900), radius=boxes.randint(0, 3))
+    case.frame(scene, depth=8)
+    return case
+
+
 def case_minimum():
     case = Case("minimum", 1011)
     for width, height in ((16, 1), (16, 3), (1024, 1)):
@@ -383,7 +438,8 @@ def case_minimum():
 
 CASES = [case_workload, case_single, case_b2b, case_neck, case_recycle,
          case_regions, case_overflow, case_rowend, case_framing, case_dented,
-         case_minimum, case_tangle, case_lanes]
+         case_minimum, case_tangle, case_lanes, case_reuse, case_freecount,
+         case_spares]
 
 
 def main():
