@@ -1097,6 +1097,38 @@ module tb_dingle_tps;
     ds_stall_percent = 0;
     hs_gap_percent   = 0;
     test_pause_in_next_frame();
+    test_row_handover();
+  endtask
+
+  // The label stream stops for 200 cycles a few beats before the last beat
+  // of each row whose first word has no foreground while the next row's
+  // first word has, 2 to 7 beats before it in turn. One of the stops leaves
+  // the row's last word in the labeler with the next row's first word right
+  // behind it, so that both reach the splitter in consecutive cycles.
+  task automatic test_row_handover();
+    localparam logic [63:0] FG_BITS = 64'h4040_4040_4040_4040;
+    int first;
+    int stops;
+    int target;
+    load_case("reuse");
+    $display("%t: label stream stopped before row ends", $realtime);
+    case_start();
+    first = 1;
+    stops = 0;
+    for (int index = 1; index < ls_last; index++)
+      if (ls_mem[index][64]) begin
+        if ((ls_mem[first][63:0] & FG_BITS) == '0 && (ls_mem[index + 1][63:0] & FG_BITS) != '0) begin
+          target = index - 2 - stops % 6;
+          while (ls_next < target) @(negedge pix_clk);
+          ls_block = 1'b1;
+          repeat (200) @(negedge pix_clk);
+          ls_block = 1'b0;
+          stops++;
+        end
+        first = index + 1;
+      end
+    note_progress();
+    case_finish();
   endtask
 
   // The input stops after two rows of the second frame. The first frame must
@@ -1943,6 +1975,8 @@ module tb_dingle_tps;
         run_case("rowend");
         run_case("tangle");
         run_case("lanes");
+        run_case("freecount");
+        run_case("spares");
       end
       "review":    test_review();
       "registers": test_registers();
