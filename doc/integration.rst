@@ -441,9 +441,13 @@ final-views) pass the same checks, with 173,405 nets in each SPEF.
        section 7.4, is within 5 ps of sign-off's, and none is negative
        where sign-off's is not
 
-A stand-alone SDC whose frame-buffer output hold budget was moved by 5 ps
-failed the slack check on the fab_clk hold slack at both corners (+0.3474 ns
-against +0.3524 ns at the slow corner). A SPEF of nominal capacitance in
+A stand-alone SDC whose frame-buffer output and AHB input hold budgets were
+moved by 5 ps failed the slack check on both revisions, on the fab_clk hold
+slack at both corners (+0.3474 ns against +0.3524 ns at the slow corner of
+the base). The check compares only the worst slack of each path group, so
+the change is seen only where it touches the worst path, which at the slow
+corner is a frame-buffer output in the base and an AHB input in the final
+revision. A SPEF of nominal capacitance in
 place of the slow corner's, and the slow corner's file in place of the fast
 one's, failed the spef check, and a sign-off report moved by 6 ps at one
 mode and corner failed the signoff slack check.

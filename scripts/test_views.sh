@@ -153,13 +153,17 @@ expect spef_swapped      fail "spef fast scale"     spef --views "$(dirname "$fi
 # Slack against the project's SDC
 # ----------------------------------------------------------------------------
 
-# The frame-buffer outputs' hold budget moved by 5 ps, in a timing session of
-# its own
+# The frame-buffer outputs' and the AHB inputs' hold budgets moved by 5 ps,
+# in a timing session of its own. Each revision has one of them as the worst
+# fab_clk hold path at the slow corner, and the check compares only the worst
+# slack of each path group.
 slack=$OUT/slack
 mkdir -p "$slack"
 cp "$VIEWS/check/func_project.txt" "$VIEWS"/check/func_{slow,fast}_{project,standalone}.txt "$slack/"
 edit "${L}_func.sdc" "$slack/changed_func.sdc" \
-    "__import__('re').sub(r'(set_output_delay -clock fab_clk [^\n]*-min )0\.0( \[get_ports \{\n    pt_out)', r'\g<1>0.005\2', t, count=1)"
+    "__import__('re').sub(r'(set_input_delay -clock fab_clk [^\n]*-min )0\.0( \[get_ports \{\n    ahb_hsel)', r'\g<1>-0.005\2',
+        __import__('re').sub(r'(set_output_delay -clock fab_clk [^\n]*-min )0\.0( \[get_ports \{\n    pt_out)', r'\g<1>0.005\2', t, count=1),
+        count=1)"
 if VIEWS_STEP=slack SLACK_CORNERS='slow fast' SLACK_SDC=$slack/changed_func.sdc SLACK_OUT=$slack/func_standalone.txt \
         $PNR flow/views.tcl > "$OUT/logs/slack_changed.log" 2>&1; then
     expect slack_changed fail "sdc func slack"      slack --views "$VIEWS" "${REAL[@]}" --slack "$slack" --modes func
