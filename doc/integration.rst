@@ -557,8 +557,9 @@ per-corner figures were not kept.
 
 The largest difference, 4.1 ps of func hold at the slow corner, comes from
 the layout tool's timer, which gives a smaller slew at the output of one
-a22oi gate on the path into line memory 4. OpenROAD's timer reads the same
-views at +0.2473 ns, equal to sign-off. Over every mode and corner, the
+a22oi gate on the path into line memory 4. OpenROAD's timer, in the same
+sessions, reads all eight worst slacks of the final revision within 0.12 ps
+of sign-off, func hold at the slow corner at +0.2473 ns. Over every mode and corner, the
 base's views read +0.0479 ns of setup and +0.0274 ns of hold, against
 sign-off's +0.0472 ns and +0.0274 ns. With the
 nominal parasitics of the earlier views, shift hold at the fast corner read
