@@ -12,6 +12,9 @@ from collections import Counter
 
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:e-?\d+)?")
 PROPERTY = re.compile(r"^\[#?([^\]]+)\] \w+: (\S+)$")
+LOG_LINE = re.compile(r"^\s*(\d+)  (.*)$")
+RULE_LINE = re.compile(r"^Rule (\S+): (\d+) error\(s\)$")
+OPERATION_LINE = re.compile(r'^"([^"]+)" in: (\S+\.drc):(\d+)$')
 
 
 def unquote(text):
@@ -58,13 +61,57 @@ def read(path):
     return rules, markers
 
 
+def progress(path, min_rules):
+    """Rules ended so far and the slowest deck lines, from a timed log."""
+    ended = []
+    line_seconds = Counter()
+    current, started, previous = None, 0, 0
+    with open(path, errors="replace") as handle:
+        for text in handle:
+            match = LOG_LINE.match(text.rstrip("\n"))
+            if not match:
+                continue
+            seconds, body = int(match.group(1)), match.group(2)
+            if current:
+                line_seconds[current] += seconds - previous
+            previous = seconds
+            operation = OPERATION_LINE.match(body)
+            rule = RULE_LINE.match(body)
+            if operation:
+                current, started = f"{operation.group(2)}:{operation.group(3)} {operation.group(1)}", seconds
+            elif rule:
+                ended.append((seconds, rule.group(1), int(rule.group(2))))
+                current = None
+
+    print(f"{len(ended)} rule outputs in the log, the last at {ended[-1][0] if ended else '-'} s")
+    for seconds, rule, count in ended:
+        if count:
+            print(f"  {rule:<22} {count:>8}  at {seconds} s")
+    if current:
+        print(f"last operation in the log: {current}, started at {started} s")
+    print("slowest deck lines (s):")
+    for where, seconds in line_seconds.most_common(12):
+        print(f"  {seconds:>7}  {where}")
+    if len(ended) < min_rules:
+        print(f"FAIL  log {path}: {len(ended)} rule outputs, at least {min_rules} expected")
+        return 1
+    print(f"PASS  log {path}: {len(ended)} rule outputs")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--deck", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--report")
+    parser.add_argument("--progress", metavar="LOG", help="timed log of run_decks.sh, for a run that may not have ended")
     parser.add_argument("--min-rules", type=int, default=1)
     parser.add_argument("--csv")
     args = parser.parse_args()
+
+    if args.progress:
+        return progress(args.progress, args.min_rules)
+    if not args.report:
+        parser.error("--report or --progress is needed")
 
     try:
         rules, markers = read(args.report)

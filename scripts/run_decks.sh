@@ -68,11 +68,12 @@ esac
 # Run
 # klayout holds back the deck's own lines while its output is a file, so it
 # runs on a terminal of script(1) to log each rule as it ends. Each line of
-# the log starts with the seconds since the start.
+# the log starts with the seconds since the start, and -d 21 logs every
+# operation with its line in the deck, which gives the time of each.
 start=$(date +%s)
 echo "$deck: $script on $gds ($top), $RUN_MODE, $THREADS thread(s), log in $out/$deck.log"
 command=$(printf '%q ' /usr/bin/time -o "$out/$deck.usage" -f '%e %M %U %S' \
-    timeout "$TIME_LIMIT" klayout -b -r "$script" \
+    timeout "$TIME_LIMIT" klayout -b -d 21 -r "$script" \
     -rd input="$gds" -rd topcell="$top" -rd report="$out/$deck.lyrdb" \
     -rd threads="$THREADS" -rd run_mode="$RUN_MODE")
 script -qfec "$command" /dev/null < /dev/null 2>&1 \

@@ -114,6 +114,11 @@ expect report_short          fail "at least 300 expected" $COUNT --deck extra --
 sed "s/<category>'M2.d'</<category>'M9.z'</" "$OUT/extra_bad/extra.lyrdb" > "$OUT/unknown_rule.lyrdb"
 expect report_unknown_rule   fail "unknown rule"     $COUNT --deck extra --report "$OUT/unknown_rule.lyrdb"
 
+# Logs of a run that ended and of one cut off, 292 rule outputs in full
+expect log_ended             pass "PASS  log"        $COUNT --deck extra --progress "$OUT/extra_bad/extra.log" --min-rules 292
+head -n $(( $(wc -l < "$OUT/extra_bad/extra.log") / 2 )) "$OUT/extra_bad/extra.log" > "$OUT/cut_off.log"
+expect log_cut_off           fail "at least 292 expected" $COUNT --deck extra --progress "$OUT/cut_off.log" --min-rules 292
+
 if [[ $wrong -gt 0 ]]; then
     echo "deck tests FAILED: $wrong of $cases not as expected"
     exit 1
