@@ -91,13 +91,16 @@ cts: place
 ROUTE_DRC_ALLOWED   ?= 0
 ROUTE_OPEN_ALLOWED  ?= 0
 ECO_FAILING_ALLOWED ?= 0
+
+# The ECO times with sign-off's parasitics, from the views' extraction step.
+ECO_RC_INPUTS := flow/views.tcl flow/corner_rc.tcl scripts/scale_spef.py
 export ROUTE_DRC_ALLOWED ROUTE_OPEN_ALLOWED ECO_FAILING_ALLOWED
 
 route: cts
 	$(call stage,route,$(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON),$(PNR) flow/route.tcl)
 
 eco: route
-	$(call stage,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON),$(PNR) flow/eco.tcl)
+	$(call stage,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl $(ECO_RC_INPUTS) $(FLOW_COMMON),$(PNR) flow/eco.tcl)
 
 GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 GDS_LEFS  := $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(m).lef) $(KIT)/sg13g2_sram/lef/$(m).lef))
@@ -249,9 +252,10 @@ equiv: eco
 # ----------------------------------------------------------------------------
 
 # Release 1.0 declared some registers from 1, and their names moved with the
-# index when they became zero-based. For each revision, the new synthesised
-# netlist is proved against release 1.0's RTL, and release 1.0's netlist
-# against the new RTL, with registers matched by function.
+# index when they became zero-based. Matched by function alone, the proof
+# finds no relation between the registers, so the names of one netlist are
+# moved across the recode first. For each revision, release 1.0's netlist is
+# proved against the new RTL, and the new netlist against release 1.0's RTL.
 RECODE_REF   ?= b1ac1fc
 RECODE_BUILD := $(BUILD)/recode
 RECODE_OLD   := $(RECODE_BUILD)/old
@@ -259,7 +263,7 @@ RECODE_OLD   := $(RECODE_BUILD)/old
 .PHONY: recode-ref equiv-recode equiv-recode-base equiv-recode-final
 
 recode-ref:
-	rm -rf $(RECODE_OLD)
+	rm -rf $(RECODE_OLD)/base $(RECODE_OLD)/final $(RECODE_OLD)/final.patch
 	mkdir -p $(RECODE_OLD)/base $(RECODE_OLD)/final
 	git archive --format=tar $(RECODE_REF) rtl | tar -x -C $(RECODE_OLD)/base
 	git archive --format=tar $(RECODE_REF) rtl tb | tar -x -C $(RECODE_OLD)/final
@@ -268,14 +272,18 @@ recode-ref:
 
 equiv-recode-base: synth recode-ref
 	$(MAKE) synth FLOW_BUILD=$(RECODE_OLD)/base_flow RTL_FILES="$(addprefix $(RECODE_OLD)/base/,$(RTL_FILES))"
-	RTL_FILES="$(addprefix $(RECODE_OLD)/base/,$(RTL_FILES))" $(EQUIV) $(SYNTH_NETLIST) $(RECODE_BUILD)/base_new_netlist
-	$(EQUIV) $(RECODE_OLD)/base_flow/synth.v $(RECODE_BUILD)/base_old_netlist
+	python3 scripts/recode_names.py $(RECODE_OLD)/base_flow/synth.v $(RECODE_BUILD)/base_old_netlist.v --to new --revision base
+	$(EQUIV) $(RECODE_BUILD)/base_old_netlist.v $(RECODE_BUILD)/base_old_netlist
+	python3 scripts/recode_names.py $(SYNTH_NETLIST) $(RECODE_BUILD)/base_new_netlist.v --to old --revision base
+	RTL_FILES="$(addprefix $(RECODE_OLD)/base/,$(RTL_FILES))" $(EQUIV) $(RECODE_BUILD)/base_new_netlist.v $(RECODE_BUILD)/base_new_netlist
 
 equiv-recode-final: final-rtl recode-ref
 	$(FINAL_MAKE) FLOW_BUILD=$(FINAL_FLOW) RTL_FILES="$(FINAL_RTL_FILES)" final-synth
 	$(MAKE) synth FLOW_BUILD=$(RECODE_OLD)/final_flow RTL_FILES="$(addprefix $(RECODE_OLD)/final/,$(RTL_FILES))"
-	RTL_FILES="$(addprefix $(RECODE_OLD)/final/,$(RTL_FILES))" $(EQUIV) $(FINAL_BUILD)/flow/synth.v $(RECODE_BUILD)/final_new_netlist
-	RTL_FILES="$(FINAL_RTL_FILES)" $(EQUIV) $(RECODE_OLD)/final_flow/synth.v $(RECODE_BUILD)/final_old_netlist
+	python3 scripts/recode_names.py $(RECODE_OLD)/final_flow/synth.v $(RECODE_BUILD)/final_old_netlist.v --to new --revision final
+	RTL_FILES="$(FINAL_RTL_FILES)" $(EQUIV) $(RECODE_BUILD)/final_old_netlist.v $(RECODE_BUILD)/final_old_netlist
+	python3 scripts/recode_names.py $(FINAL_FLOW)/synth.v $(RECODE_BUILD)/final_new_netlist.v --to old --revision final
+	RTL_FILES="$(addprefix $(RECODE_OLD)/final/,$(RTL_FILES))" $(EQUIV) $(RECODE_BUILD)/final_new_netlist.v $(RECODE_BUILD)/final_new_netlist
 
 equiv-recode: equiv-recode-base equiv-recode-final
 

@@ -86,7 +86,7 @@ final-route: final-cts
 	$(call stage,route,$(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON),$(PNR) flow/route.tcl)
 
 final-eco: final-route
-	$(call stage,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON),$(PNR) flow/eco.tcl)
+	$(call stage,eco,$(FLOW_BUILD)/route.odb flow/eco.tcl $(ECO_RC_INPUTS) $(FLOW_COMMON),$(PNR) flow/eco.tcl)
 
 # Nets that sign-off's wire ordering would split are found on the ECO
 # stage's DEF and routed again; the final DEF must have none.

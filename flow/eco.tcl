@@ -3,37 +3,39 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
+
+# Sign-off reads the platform's standard-cell Liberty, which reads up to
+# 150 ps faster on the worst slow path than the kit's, so the ECO times with
+# it. The platform's SRAM files give max_capacitance in farads under a pF
+# unit, so the kit's stay.
+foreach corner {slow fast} {
+    set ${corner}_libs [lmap lib [set ${corner}_libs] {
+        set local $platform/lib/[file tail $lib]
+        expr {[string match sg13g2_stdcell_* [file tail $lib]] && [file exists $local] ? $local : $lib}
+    }]
+}
 load_stage route {slow fast}
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 
-# Sign-off times the slow corner with the extraction's capacitance scaled by
-# 1.12, which the extraction here can't do. A weak driver on a long wire
-# then reads up to 70 ps slower there, so setup is repaired to 60 ps.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.06}]
+# The parasitics are sign-off's: OpenROAD extracts the DEF with the kit's
+# nominal rules, and each corner takes its own scaled copy (the views' SPEF
+# step). The layout tool's timer then reads within 5 ps of sign-off's, which
+# the margins cover.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.02}]
 set eco_hold     [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0.01}]
 
-# The database carries the platform's estimate for the vias (2 ohm a cut),
-# which the extraction would take, so the cut resistances of the technology
-# LEF are set again first. With the estimate, the routed base read 22 ps of
-# setup better than sign-off.
-set handle [open $tech_lef]
-set layer ""
-foreach line [split [read $handle] \n] {
-    if {[regexp {^LAYER (\S+)} $line -> name]} { set layer $name; set cut 0; continue }
-    if {[regexp {^END (\S+)} $line -> name] && $name eq $layer} { set layer ""; continue }
-    if {$layer eq ""} continue
-    if {[regexp {^\s+TYPE\s+CUT\s*;} $line]} { set cut 1 }
-    if {$cut && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-}
-close $handle
-
 proc extract {} {
-    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+    set work $::build/eco_rc
+    file mkdir $work
+    write_def $work/final.def
+    exec env FLOW_BUILD=$work VIEWS_STEP=spef VIEWS_OUT=$work \
+        openroad -exit -no_splash -threads $::env(THREADS) flow/views.tcl >@ stdout 2>@ stderr
+    foreach corner {slow fast} {
+        read_spef -corner $corner $work/${::design_top}_$corner.spef
+    }
 }
 
 # ----------------------------------------------------------------------------
