@@ -245,8 +245,10 @@ class Netlist:
     def is_buffer(self, inst):
         return re.search(r"_buf_\d+$", self.master(inst)) is not None
 
+    # Hold repair puts delay cells on scan links, and they pass the signal on
+    # as a buffer does.
     def is_repeater(self, inst):
-        return re.search(r"_(buf|inv)_\d+$", self.master(inst)) is not None
+        return re.search(r"_(buf|inv|dlygate\w*)_\d+$", self.master(inst)) is not None
 
     def output_net(self, inst):
         for pin, direction in self.library.pins.get(self.master(inst), {}).items():
