@@ -9,6 +9,7 @@ netlist=${1:?usage: equiv.sh NETLIST WORK_DIR}
 work=${2:?usage: equiv.sh NETLIST WORK_DIR}
 threads=${EQUIV_THREADS:-4}
 wall_s=${EQUIV_WALL_S:-1800}
+reset=${EQUIV_RESET:-}
 
 : "${DESIGN_TOP:?}" "${RTL_FILES:?}" "${SLOW_LIBS:?}"
 
@@ -67,6 +68,14 @@ EOF
 # leaves glitches and clock crossings unchecked.
 libs=$(printf "'%s', " $SLOW_LIBS)
 
+# EQUIV_RESET names the resets that are held for the first cycles, such as
+# "pix_rst_n: 0, fab_rst_n: 0"; by default no reset is named.
+reset_lines=""
+if [[ -n $reset ]]; then
+    reset_lines="reset: {$reset}
+reset_cycles: 4"
+fi
+
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -80,6 +89,7 @@ golden_x: dont_care
 clock: ['pix_clk', 'fab_clk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
+$reset_lines
 threads: $threads
 budget_wall_s: $wall_s
 report_json: 'out/report.json'
