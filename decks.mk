@@ -10,8 +10,8 @@ DECKS_TIME_LIMIT ?= 21600
 # Pinned run settings
 # These take no value from the environment, only from the make command line,
 # because a stray DECKS_THREADS would change the load on a shared machine.
-# Deep mode uses the threads in its hierarchical processor. Neither kit deck
-# has a tiled mode.
+# One thread, because three took the same time in deep mode on this block.
+# Neither kit deck has a tiled mode.
 DECKS_THREADS    := 1
 DECKS_RUN_MODE   := deep
 

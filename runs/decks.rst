@@ -6,115 +6,175 @@
 Extra DRC rules and stricter antenna deck
 ==========================================
 
-The routed GDS of dingle_tps passed the sign-off command's drc check on the
-kit's 590 main rules, with the kit's extra rules left out by the
+The routed GDS of dingle_tps passes the sign-off command's drc check on
+the kit's 590 main rules, with the kit's extra rules left out by the
 configuration (``[decks] extra_rules = false``). The sign-off antenna check
-reads the technology LEF's rules on the database, not the GDS. The kit's
-extra rules and the stricter copy of the kit's antenna deck given in the
-sign-off command's closing notes were run on the routed layouts. The
-antenna deck is clean on all three, the final revision's included. On first_layout the extra rules leave 5
-markers of rule M2.c1, all inside the kit's two-port SRAM, which are judged
-false below.
+reads the technology LEF's rules on the database, not the GDS. Two further
+decks are therefore run on the GDS files of release 1.0 (commit b1ac1fc):
+the kit's extra rules and the stricter copy of the kit's antenna deck given
+in the sign-off command's closing notes.
+
+The stricter antenna deck is clean on both revisions. The extra rules did
+not end on either revision's GDS. Both runs were stopped in the deck's
+layer derivations, before its first rule, so no rule of the extra deck has
+been checked on release 1.0. The kit's three SRAM macros are clean on their
+own under the same rules, in flat and in deep mode.
 
 1 Runs
 ======
 
-Each deck runs on one core, and both run side by side with::
+1.1 Layouts
+-----------
 
-    make -f decks.mk -j 2 -k decks
+Both GDS files are the copies of release 1.0's layouts, read in place. The
+table gives them.
 
-The first_layout GDS is that of the flow at commit 280f2e0 (sha256
-3dc153b9..., streamed from the final DEF 8e676bd8...), read with the
-repository at commit 9a0637e. The corrected_base GDS is that of the flow at
-commit 5fae205. The final_revision GDS is the final revision's, from the
-patch of commit 0156183 with the reroute stage of commit f59c6d9 (sha256
-284eacf3...). KLayout 0.30.8 ran every deck in deep mode. The table gives
-each run on the GDS it read.
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - GDS
+     - Top cell
+     - sha256
+     - Size
+   * - Base
+     - build/r10/flow/final.gds
+     - dingle_tps
+     - e60a5f06...
+     - 194 MB
+   * - Final
+     - build/r10/final_flow/final.gds
+     - dingle_tps
+     - 284eacf3...
+     - 227 MB
+
+1.2 Settings
+------------
+
+KLayout 0.30.8 runs the kit's deck files where they lie in
+$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks. The extra rules
+are sg13g2_maximal.drc (sha256 95166123...). The antenna copy is written
+into the output folder at run time. Every run of this record used deep mode
+and one thread, which decks.mk pins. Each deck ran with::
+
+    make -f decks.mk decks-extra DECKS_GDS=GDS DECKS_OUT=build/h_decks/REVISION
+    make -f decks.mk decks-antenna DECKS_GDS=GDS DECKS_OUT=build/h_decks/REVISION
+
+The table gives each run on the GDS it read. The machine was shared with a
+layout run on eight threads, and its load stayed between 14 and 17 on 15
+cores, so every run took 60 to 100% of one core.
 
 .. list-table::
    :header-rows: 1
 
    * - Deck
-     - GDS
+     - Revision
      - Rules
-     - Run time
+     - Wall time
+     - CPU time
      - Peak memory
      - Markers
-   * - Stricter antenna deck (run-time copy of rule_decks/antenna.drc)
-     - first_layout
-     - 31
-     - 3,554 s
-     - 7.1 GB
-     - 0
    * - Stricter antenna deck
-     - corrected_base
+     - Base
      - 31
      - 3,709 s
+     - not read
      - 7.4 GB
      - 0
    * - Stricter antenna deck
-     - final_revision
+     - Final
      - 31
-     - 4,347 s
-     - 8.3 GB
+     - 4,726 s
+     - 4,716 s
+     - 8.5 GB
      - 0
-   * - Extra rules (the kit's rule_decks/sg13g2_maximal.drc)
-     - first_layout
-     - 272
-     - 18,774 s
-     - 4.9 GB
-     - 5, all M2.c1, false
    * - Extra rules
-     - corrected_base
+     - Base
      - 272
-     - not ended
-     - not read
-     - not read
+     - stopped after 8,204 s
+     - 7,390 s
+     - 4.5 GB
+     - none checked
+   * - Extra rules
+     - Final
+     - 272
+     - stopped after 8,026 s
+     - 7,223 s
+     - 4.6 GB
+     - none checked
 
-.. code-block:: text
+The base's antenna run is the one of 25 December at 01:09, on the same GDS
+(the sha256 above), with the same sed copy, deep mode and one thread. It
+was not run again, because the two extra runs and the final's antenna run
+held the 16 GB and four threads allowed beside the layout run.
 
-   antenna: klayout exit 0 after 3554 s
-   PASS  antenna: 0 markers in 31 rules
-   extra: klayout exit 0 after 18774 s
-   rule                    markers  cells (markers)
-   M2.c1                         5  RM_IHPSG13_2P_ROWDEC6:r180 (2), RM_IHPSG13_2P_ROWDEC6:m90 (2), RM_IHPSG13_2P_ROWDEC6:m0 (1)
-   FAIL  extra: 5 markers in 1 of 272 rules
+2 Threads and run mode
+======================
 
-2 Running the decks
-===================
+The kit's runner, run_drc.py, runs each deck and each table of the main
+rules in a process of its own (``--mp``), and passes ``--density_thr`` to
+every deck as its thread count. The extra rules are one deck, so they run
+in one process whatever ``--mp`` is. Both decks take ``threads`` and
+``run_mode`` as variables. The mode is flat for ``flat`` and deep for any
+other name, ``tiled`` included, and neither deck calls ``tiles``, so no
+tiled mode can be reached without editing the deck. Tiling would also
+change the results of the operations that have no fixed range (areas,
+holes, interacting shapes and the deck's own Ruby loops over edge pairs),
+so it would not run the same rules. KLayout uses the thread count in tiled
+mode and in deep mode's hierarchical processor. Flat mode took over 15 GB
+on first_layout and did not end.
 
-The sign-off command runs the extra rules when ``extra_rules`` is true, but
-that can't be set for a separate run. A configuration that includes
-signoff/dingle_tps.toml may not change a value that the included file sets,
-and ``-D`` sets only entries of ``[vars]``, which the key does not take.
-Only a full copy of the configuration would serve. Its drc check would
-also rerun the 590 main rules, which took 2,753 s on about five cores in
-the last whole run, and it first holds the GDS to the final DEF, so it can
-read neither another GDS nor a small test layout. decks.mk therefore runs
-the kit's deck files where they lie.
+Deep mode was measured with one and three threads on the base's full GDS
+and on a 200 x 200 um window of standard cells and routing cut from it at
+(1900, 1050) um. The table gives the results.
 
-The extra rules are the deck that the kit's run_drc.py adds unless it is
-given ``--disable_extra_rules``. It is run alone, so the main rules are not
-repeated. The antenna copy is written into the output folder at run time
-with the sed of the closing notes. The copy drops the diode flag of the
-whole net and zeroes a layer's ratio only where a diffusion is joined at or
-below that layer. The script fails if any of the four edits does not take,
-because the copy would then quietly be the kit's own deck.
+.. list-table::
+   :header-rows: 1
 
-scripts/run_decks.sh fails on any marker, on a KLayout exit other than 0,
-on a time-out (6 hours by default), on a missing or unreadable report, on a
-marker of a rule that the report does not declare, and on a report with
-fewer rules than the deck writes (272 and 31). scripts/count_markers.py
-prints the count by rule and writes every marker to a CSV file with its box
-and antenna ratios. scripts/place_markers.py gives the die position of
-every placement of a marker that lies in a placed cell::
+   * - Layout
+     - Threads
+     - Wall time
+     - CPU time
+     - Reached
+   * - Base, full GDS
+     - 3
+     - 764 s, stopped
+     - 774 s
+     - deck line 1653 (M4_density)
+   * - Base, full GDS
+     - 1
+     - 479 s, stopped
+     - 465 s
+     - deck line 1563
+   * - Final, full GDS
+     - 1
+     - stopped
+     - 847 s
+     - deck line 1657 (size_Cont)
+   * - Window of the base
+     - 3
+     - 494 s
+     - 466 s
+     - end, 1,484 markers in 23 rules
+   * - Window of the base
+     - 1
+     - 533 s
+     - 476 s
+     - end, 1,484 markers in 23 rules
 
-    python3 scripts/place_markers.py --markers build/decks/extra/extra.markers.csv \
-        --gds GDS --top dingle_tps --out build/decks/extra/extra.placements.csv
-
-The variables DECKS_GDS, DECKS_TOP, DECKS_OUT (default build/decks),
-DECKS_THREADS, DECKS_RUN_MODE and DECKS_TIME_LIMIT select the input and
-the run.
+Three threads took as much CPU time as one and gave no speed-up on either
+layout, so the extra threads did no measurable work. Deep mode spreads its
+work over cells, and most of the block's routing lies in the top cell,
+which is the likely reason. The window's markers are all at its cut edge, where standard cells
+and wells are cut off, and are not layout faults. decks.mk therefore pins
+one thread and deep mode. The thread count and mode are set with ``:=``,
+so that a value in the environment cannot change them, and can be changed
+only on the make command line. scripts/run_decks.sh refuses a thread count
+that is not a whole number from 1 to the number of cores, and a mode other
+than deep or flat, which the decks would quietly run as deep. It fails
+unless the deck's log repeats both settings, and it writes them, with the
+GDS's sha256, the CPU time and the peak memory, to DECK.settings beside the
+report.
 
 3 Results
 =========
@@ -122,95 +182,145 @@ the run.
 3.1 Stricter antenna deck
 -------------------------
 
-On first_layout the deck read the whole block (45.9 million shapes on 3,096
-x 2,064 um), the SRAM layouts included. No gate reaches a cumulative metal
-ratio of 200 or a via ratio of 20 over the part of its net that meets no
-diffusion at or below the layer. The router's antenna repair left 11 diodes
-(sg13g2_antennanp) in the block, and the SRAMs are drawn in full, so nets
-into their pins end on the macros' own gates and drivers. No fix is needed.
+On both revisions the deck read the whole block, the SRAM layouts
+included. No gate reaches a cumulative metal ratio of 200 or a via ratio of
+20 over the part of its net that meets no diffusion at or below the layer.
+The router's antenna repair left its diodes (sg13g2_antennanp) in the
+block, and the SRAMs are drawn in full, so nets into their pins end on the
+macros' own gates and drivers. No fix is needed.
+
+.. code-block:: text
+
+   antenna: klayout exit 0 after 4726 s
+   PASS  antenna: 0 markers in 31 rules
+
+The final revision's run repeats the result of the earlier run on the same
+GDS (4,347 s on a less loaded machine).
 
 3.2 Extra rules
 ---------------
 
-All 5 markers are Via1 squares of the kit's via cell M2_M1_CDNS_7564817252140
-in the row decoder (RM_IHPSG13_2P_ROWDEC6, DEC04) of the two-port SRAM
-RM_IHPSG13_2P_256x32_c2_bm_bist, at (9.51, 5.14) and (9.99, 5.14) um in the
-decoder's own frame. The deep-mode report gives each marker once for each
-orientation of the decoder on the die, so the 5 markers stand for 23
-placements in all nine two-port macros. The table lists them by macro.
+The deck first derives its layers (deck lines 1440 to 2021) and only then
+writes the first of its 292 rule outputs. Both runs were stopped at 13:50
+at deck line 1993, still in the derivations, so the extra rules give no
+result on release 1.0. The wall times include 11 minutes in which both
+runs were held for the window's measurement and about 11 minutes that
+KLayout took to stop. The log of each operation, with its deck line,
+shows where the time goes. The table lists the slowest deck lines of the
+base's run, with the final's beside them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Macro instance
-     - Placement
-     - Markers and their x (um)
-     - y (um)
-   * - u_front_end.u_line_ram_0, _2, _4
-     - FS
-     - 3 each, at 391.73, 392.21 and 411.90
-     - 239.38, 878.20, 1517.02
-   * - u_front_end.u_line_ram_1, _3, _5
-     - N
-     - 2 each, at 391.73 and 392.21
-     - 642.26, 1281.08, 1919.90
-   * - g_label_ram[0], [2]
-     - FS
-     - 3 each, at 2684.21, 2684.69 and 2704.38
-     - 129.76, 1184.38
-   * - g_label_ram[1]
-     - N
-     - 2, at 2684.21 and 2684.69
-     - 948.44
+   * - Deck line
+     - Operation
+     - Base
+     - Final
+   * - 1275 (ext_enlarge_inside)
+     - sized and ``&``, in steps
+     - 3,473 s
+     - 3,475 s
+   * - 859 (ext_interacting)
+     - drc
+     - 1,933 s
+     - 1,738 s
+   * - 1038 (ext_not)
+     - ``-``
+     - 506 s
+     - 514 s
+   * - 377 (ext_and)
+     - ``&``
+     - 499 s
+     - 531 s
 
-Each via is 0.19 um square in a Metal2 bar 0.26 um wide, which a 0.26 um
-Metal2 line joins on one long side. On the other long side the bar encloses
-the via by 0.035 um. The enclosure is 0.05 um or more on the other three
-sides, and rule M2.c1 allows one side below 0.05 um, so the layout meets the
-rule as written. The markers depend on how deep mode splits the Metal2 of
-the via cell and of the decoder in each context. Three runs on the kit's
-macro alone, read from $PDK_ROOT, give the same picture. The table gives
-them.
+Deck line 1275 grows a layer inside another in steps of a fixed size, one
+sizing and one boolean per step over the whole block. The derivation
+size_Cont (line 1657) takes 29 steps of 0.21 um, at about 85 s each here. The latch-up rules take
+the same path later, LU.a with 200 steps of 0.1 um inside NWell (line 2838)
+and LU.c, LU.c1 and LU.d1 with 29 steps each. On the window of section 2
+the derivations took 78 s of the 533 s, and the four latch-up rules 273 s,
+LU.a alone 161 s, so the latch-up rules can be expected to be the longest
+part of a full run too. On first_layout the whole deck took 18,774 s on
+one core.
+
+3.3 Kit macros
+--------------
+
+On first_layout the extra rules left 5 markers of rule M2.c1, all Via1
+squares of the via cell M2_M1_CDNS_7564817252140 in the row decoder
+(RM_IHPSG13_2P_ROWDEC6) of the two-port SRAM, which stand for 23 places in
+the nine two-port macros (for example u_front_end.u_line_ram_0 at (391.73,
+239.38) um). Each via is enclosed by 0.035 um on one long side and by 0.05
+um or more on the other three, which rule M2.c1 allows, and the markers
+came and went in deep mode with the decoder's neighbours, while a flat run
+left none. The same macros are placed in both revisions of release 1.0, so
+the same markers can be expected when the extra rules end.
+
+Each macro of the block was run alone from the kit's GDS, read in place
+from $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds with the macro as top
+cell. Flat mode decides a marker, because it sees every shape merged,
+while deep mode also reports the splits of shapes between cells. The table
+gives the runs.
 
 .. list-table::
    :header-rows: 1
 
-   * - Layout
+   * - Macro
+     - Instances
      - Mode
-     - Run time
-     - M2.c1 markers
-   * - Kit's macro, R0
-     - deep
-     - 372 s
-     - 0
-   * - Kit's macro, R0 and a mirrored copy (FS)
-     - deep
-     - 494 s
-     - 4
-   * - Kit's macro, R0 and a mirrored copy (FS)
+     - Wall time
+     - Peak memory
+     - Markers
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 9
      - flat
-     - 1,156 s
+     - 939 s
+     - 1.16 GB
+     - 0
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 9
+     - deep
+     - 511 s
+     - 0.51 GB
+     - 0
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 5
+     - flat
+     - 776 s
+     - 1.05 GB
+     - 0
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 5
+     - deep
+     - 334 s
+     - 0.49 GB
+     - 0
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - flat
+     - 429 s
+     - 0.75 GB
+     - 0
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - deep
+     - 232 s
+     - 0.44 GB
      - 0
 
-The same geometry passes or fails with its neighbours in deep mode and
-passes in flat mode, and the macro's layout in the first_layout GDS is
-identical to the kit's. The markers are therefore false, and they come
-from neither the flow nor the placement. The kit's Klayout-DRC notes say
-that its extra rules have not been verified or tested.
-
-No change to the flow is proposed. If the extra rules become a release
-gate, the 23 places should be waived on the kit's SRAM, or the deck run in
-flat mode (``DECKS_RUN_MODE=flat``). A flat run on first_layout was stopped
-after 40 minutes, having taken over 15 GB without ending its layer
-derivations.
+All three macros meet the extra rules on their own. A marker that the
+block's run later reports inside a macro comes either from deep mode's
+split of the macro's shapes, as with M2.c1, or from a shape of the block
+that meets the macro, and a flat run of the macro with the block's shapes
+around it decides which.
 
 4 Bad inputs
 ============
 
 tests/decks/run.sh (``make -f decks.mk test-decks``) draws small layouts
 with KLayout's Python module and runs both decks on them. It takes about
-90 s. Each bad layout must fail on its rule with the stated count, and each
-clean one must pass. The table lists the cases.
+two minutes. Each bad layout must fail on its rule with the stated count,
+and each clean one must pass. The table lists the cases.
 
 .. list-table::
    :header-rows: 1
@@ -237,24 +347,43 @@ clean one must pass. The table lists the cases.
      - fail, 0 of 4 edits
    * - Missing, truncated and short reports, a marker of an undeclared rule
      - fail
+   * - A thread count that is unset, 0, not a number or above the cores
+     - fail
+   * - A run mode that is unset or tiled
+     - fail
+   * - Thread count and mode in the environment, mode on the command line
+     - the pinned thread count and the command line's mode
+   * - A deck that does not repeat the thread count, or the mode
+     - fail
+   * - The log of a whole run, and the same log cut in half
+     - pass, and fail short of 292 rule outputs
+
+Before the mode was checked, a run with ``DECKS_RUN_MODE=tiled`` passed
+while the deck ran deep mode and logged "tiled mode is enabled".
 
 .. code-block:: text
 
-   ok     extra_bad                  fail, FAIL  extra: 1 markers in 1 of 272 rules
-   ok     antenna_higher_metal       fail, FAIL  antenna: 7 markers in 7 of 31 rules
-   ok     kit_antenna_lenient        pass, PASS  kit antenna: 0 markers in 31 rules
-   deck tests passed: 22 of 22 as expected in 87 s
+   ok     mode_tiled                 fail, FAIL  extra: run mode 'tiled' is neither deep nor flat (DECKS_RUN_MODE)
+   ok     make_pinned                pass, PASS  extra: 0 markers in 272 rules
+   ok     log_cut_off                fail, FAIL  log build/decks_tests/cut_off.log: 47 rule outputs, at least 292 expected
+   deck tests passed: 33 of 33 as expected in 102 s
 
 5 Not run
 =========
 
-The extra rules on the corrected base had not ended when this record was
-written, and they were not run on the final revision, so both layouts are
-checked by the antenna deck alone. Its SRAMs are
-the same kit macros, so the same M2.c1 markers can be expected there. The
-extra rules did not end in flat mode on a full layout, and the M2.c1
-markers are judged false from the macro alone. The density rules, which
-the sign-off run also left out, and the kit's own antenna deck on the block
-were not run. The log of the extra rules gives no time for each rule. The
-sign-off command was not run, and the decks are not part of ``make ci``,
-which they would outlast.
+The extra rules have not ended on either revision of release 1.0, so none
+of their rules is checked there, and no marker of the block's own layout
+(standard cells, routing, fill or power grid) is known or explained. On one
+core they take over five hours, and no thread count shortens them. They can
+run side by side on the two revisions, in about 5 GB each, with::
+
+    make -f decks.mk decks-extra DECKS_GDS=build/r10/flow/final.gds DECKS_OUT=build/h_decks/r10_base
+    make -f decks.mk decks-extra DECKS_GDS=build/r10/final_flow/final.gds DECKS_OUT=build/h_decks/r10_final
+
+and the same targets serve release 1.1 with its GDS paths. A run that is
+stopped can be read with ``count_markers.py --progress LOG --min-rules
+292``, which gives the rules that ended, their markers and the slowest deck
+lines, and fails. The base's antenna run is the earlier one on the same
+GDS. The density rules and the kit's own antenna deck on the block were not
+run. The sign-off command was not run, and the decks are not part of ``make
+ci``, which they would outlast.
