@@ -184,6 +184,10 @@ states them.
 In shift mode test_mode bypasses the pixel reset synchroniser, and both
 resets are timed inputs with the 8 ns budget of the scan ports.
 
+Inside the block the synchronised pixel reset reaches its registers through
+a balanced tree, four buffer levels below the reset mux: 1,464 registers in
+the base revision and 1,502 in the final revision.
+
 3.3 Port budgets
 ----------------
 

@@ -387,3 +387,61 @@ lines, and fails. The base's antenna run is the earlier one on the same
 GDS. The density rules and the kit's own antenna deck on the block were not
 run. The sign-off command was not run, and the decks are not part of ``make
 ci``, which they would outlast.
+
+6 Release 1.1
+=============
+
+Both decks were started side by side, in deep mode on one thread each, on
+the GDS files of release 1.1's layouts as built locally from commit 05c0480
+(base and final revision). The clean-checkout build of release 1.1 gave GDS
+files that differ from these only in the date fields of their library and
+structure records (2,370 and 2,364 bytes); their DEF files are equal. The
+table gives the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Revision
+     - GDS sha256
+     - Wall time
+     - CPU time
+     - Peak memory
+     - Markers
+   * - Stricter antenna deck
+     - Base
+     - 8e890490...
+     - 4,104 s
+     - 4,070 s
+     - 7.4 GB
+     - 0 in 31 rules
+   * - Stricter antenna deck
+     - Final
+     - 088617a7...
+     - 4,680 s
+     - 4,641 s
+     - 8.3 GB
+     - 0 in 31 rules
+   * - Extra rules
+     - Base
+     - 8e890490...
+     - stopped after 9,960 s
+     - not read
+     - not read
+     - none checked
+   * - Extra rules
+     - Final
+     - 088617a7...
+     - stopped after 9,960 s
+     - not read
+     - not read
+     - none checked
+
+The stricter antenna deck is clean on both revisions of release 1.1. The
+extra rules were stopped by hand at 15:14 to free the machine for the
+sign-off and release runs, which must not share it, after 2 h 46 min on
+one core each. count_markers.py --progress read 90 rule outputs in the
+base's log and 71 in the final revision's, of at least 292, and the report
+with the markers is written only at a run's end. So the extra rules have not
+ended on release 1.1 either, and no marker of the block's own layout is
+known. The kit's three SRAM macros are clean on their own (section 3).
