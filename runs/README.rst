@@ -94,6 +94,24 @@ this file give the cause and the fix.
      - 2,888 edges over the adjustment, none short of tracks
      - 0 router, 0 DRC deck
      - 2,574,323 routed
+   * - release_1_1 (base)
+     - 7bc77ed
+     - GDS, whole sign-off from a clean checkout
+     - +0.044 / +2.788 after the ECO (sign-off +0.046 over all modes)
+     - 0.000
+     - +0.011 (sign-off, every mode and corner)
+     - 2,633 edges over the adjustment, none short of tracks
+     - 0 router, 0 antenna deck
+     - 2,434,889 routed
+   * - release_1_1 (final revision)
+     - 7bc77ed
+     - GDS, whole sign-off from a clean checkout
+     - +0.023 / +2.178 after the ECO (sign-off +0.024 over all modes)
+     - 0.000
+     - +0.078 (sign-off, every mode and corner)
+     - 4,006 edges over the adjustment, none short of tracks
+     - 0 router, 0 antenna deck
+     - 2,558,580 routed
 
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each revision, one set of rows per configuration name. It

@@ -37,15 +37,15 @@ were run again on it. The held targets now feed ten lookups after the mux.
 The table gives the slow-corner setup slack of each stage, from the flow,
 for the two layouts.
 
-=====================  ===================  ===================
-Stage                  final_layout         final_revision
-=====================  ===================  ===================
-tree, after repair     +0.010 ns            +0.055 ns
-global route           -1.750 ns            -0.012 ns
-routed                 -0.318 ns            -0.026 ns
-ECO                    -0.009 ns (3 rounds) +0.061 ns (1 round)
-ECO hold, fast corner  +0.068 ns            +0.073 ns
-=====================  ===================  ===================
+=====================  ======================  ===================
+Stage                  final_layout            final_revision
+=====================  ======================  ===================
+tree, after repair     +0.010 ns               +0.055 ns
+global route           -1.750 ns               -0.012 ns
+routed                 -0.318 ns               -0.026 ns
+ECO                    -0.009 ns (3 rounds)    +0.061 ns (1 round)
+ECO hold, fast corner  +0.068 ns               +0.073 ns
+=====================  ======================  ===================
 
 Synthesis gives 143,464 cells for the final revision against 120,640 for
 the base. After routing, the own check (make final-checks) reads:
