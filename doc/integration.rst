@@ -483,9 +483,82 @@ that mode and corner, which the sdc slack check holds within 1 ps.
 
 Each mode was timed at each corner in a session of its own, as sign-off
 times it, from the final netlist, the corner's SPEF and the SDC of the mode
-and corner. The table gives the worst slack over every path group against
-sign-off's. The views were built from release 1.0's layouts (base: run
-corrected_base, commit 5fae205; final: run final_revision, commit 0156183
+and corner. The first table gives the worst slack over every path group of
+release 1.1's views against sign-off's (make views-signoff), from the clean
+build of commit 7bc77ed and its sign-off runs (run release_1_1). Every view
+reads within 1.8 ps of sign-off, and none reads negative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Base, views (ns)
+     - Base, sign-off (ns)
+     - Final, views (ns)
+     - Final, sign-off (ns)
+   * - func
+     - slow
+     - setup
+     - +0.0437
+     - +0.0455
+     - +0.0226
+     - +0.0235
+   * - func
+     - slow
+     - hold
+     - +0.0636
+     - +0.0624
+     - +0.2004
+     - +0.2004
+   * - func
+     - fast
+     - setup
+     - +1.9970
+     - +1.9971
+     - +1.8628
+     - +1.8629
+   * - func
+     - fast
+     - hold
+     - +0.0113
+     - +0.0113
+     - +0.0784
+     - +0.0783
+   * - shift
+     - slow
+     - setup
+     - +17.9729
+     - +17.9736
+     - +17.5998
+     - +17.5993
+   * - shift
+     - slow
+     - hold
+     - +0.0636
+     - +0.0624
+     - +0.2004
+     - +0.2004
+   * - shift
+     - fast
+     - setup
+     - +26.6552
+     - +26.6551
+     - +26.5749
+     - +26.5742
+   * - shift
+     - fast
+     - hold
+     - +0.0113
+     - +0.0113
+     - +0.0784
+     - +0.0783
+
+The table below gives the same comparison for release 1.0's views, built
+when the views first carried each corner's parasitics, from release 1.0's
+layouts (base: run corrected_base, commit 5fae205; final: run
+final_revision, commit 0156183
 with the reroute stage of commit f59c6d9). Sign-off's figures of the final
 revision come from its whole run on the layout before the reroute stage,
 in which one net (net42174) lacked part of its parasitics. Those of the base
