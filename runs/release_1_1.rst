@@ -215,7 +215,11 @@ at commit ae85aab (the renewed record):
 
 .. code-block:: text
 
-RELEASE_BASE_LINES
+   PASS  rtl          7 of 7 items passed, 3139 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dingle_tps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It took 3,224 s and ran beside no other sign-off run.
 
 The final revision's release run was not made, for want of time.
 
