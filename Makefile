@@ -201,7 +201,11 @@ ci: lint model-test cases-check xcheck function mutants coverage check-floorplan
 
 SIGNOFF_JOBS ?= 8
 
+# The final netlist's own proof against its RTL gives no answer (listed in the
+# README), so it runs once both sign-off runs have ended, and its failure
+# still fails make signoff.
 signoff: signoff-base signoff-final
+	$(MAKE) --no-print-directory final-equiv
 
 signoff-base: lint model-test cases-check xcheck check-floorplan gds scan-sim equiv check-layout check-ties test-layout \
               test-power
@@ -260,7 +264,7 @@ RECODE_REF   ?= b1ac1fc
 RECODE_BUILD := $(BUILD)/recode
 RECODE_OLD   := $(RECODE_BUILD)/old
 
-.PHONY: recode-ref equiv-recode equiv-recode-base equiv-recode-final
+.PHONY: recode-ref equiv-recode equiv-recode-base equiv-recode-final equiv-recode-final-units
 
 recode-ref:
 	rm -rf $(RECODE_OLD)/base $(RECODE_OLD)/final $(RECODE_OLD)/final.patch
@@ -284,6 +288,13 @@ equiv-recode-final: final-rtl recode-ref
 	RTL_FILES="$(FINAL_RTL_FILES)" $(EQUIV) $(RECODE_BUILD)/final_old_netlist.v $(RECODE_BUILD)/final_old_netlist
 	python3 scripts/recode_names.py $(FINAL_FLOW)/synth.v $(RECODE_BUILD)/final_new_netlist.v --to old --revision final
 	RTL_FILES="$(addprefix $(RECODE_OLD)/final/,$(RTL_FILES))" $(EQUIV) $(RECODE_BUILD)/final_new_netlist.v $(RECODE_BUILD)/final_new_netlist
+
+# The whole final revision gives no answer either way, so its recoded units
+# are proved one at a time, as instantiated, and the rest must be the same
+# text.
+equiv-recode-final-units: final-rtl recode-ref
+	UNIT_EQUIV="$(UNIT_EQUIV)" RECODE_FILES="$(RTL_FILES)" \
+	    scripts/recode_units.sh $(RECODE_OLD)/final $(FINAL_SRC) $(RECODE_BUILD)/final_units
 
 equiv-recode: equiv-recode-base equiv-recode-final
 

@@ -163,6 +163,6 @@ final-views: final-gds
 # The frozen ports, pins and outline are read from the base's layout. Under
 # make signoff the final revision's sign-off run waits for the base's, since
 # each takes about 31 GB; its build and checks go on beside the base's.
-signoff-final: final-lint test-compare final-compare final-checks final-scan-sim final-equiv final-views gds \
+signoff-final: final-lint test-compare final-compare final-checks final-scan-sim final-views gds \
                | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-base)
 	signoff run $(FINAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/final_full

@@ -52,11 +52,18 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--to", choices=["new", "old"], required=True)
     parser.add_argument("--revision", choices=["base", "final"], required=True)
+    parser.add_argument("--unit", help="instance name of a netlist synthesised from that unit alone, "
+                        "whose names lack the instance prefix")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
     families = [(prefix, base) for prefix, base, revisions in FAMILIES
                 if revisions in ("both", args.revision)]
+    if args.unit:
+        scope = args.unit + "."
+        families = [(prefix[len(scope):], base) for prefix, base in families if prefix.startswith(scope)]
+        if not families:
+            sys.exit(f"recode_names: no recoded family in unit {args.unit}")
     sign = -1 if args.to == "new" else 1
 
     # One pass over all families, so that no renamed name is renamed again.
