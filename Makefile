@@ -264,7 +264,7 @@ RECODE_REF   ?= b1ac1fc
 RECODE_BUILD := $(BUILD)/recode
 RECODE_OLD   := $(RECODE_BUILD)/old
 
-.PHONY: recode-ref equiv-recode equiv-recode-base equiv-recode-final equiv-recode-final-units
+.PHONY: recode-ref equiv-recode equiv-recode-base equiv-recode-final equiv-recode-final-units test-recode-units
 
 recode-ref:
 	rm -rf $(RECODE_OLD)/base $(RECODE_OLD)/final $(RECODE_OLD)/final.patch
@@ -295,6 +295,11 @@ equiv-recode-final: final-rtl recode-ref
 equiv-recode-final-units: final-rtl recode-ref
 	UNIT_EQUIV="$(UNIT_EQUIV)" RECODE_FILES="$(RTL_FILES)" \
 	    scripts/recode_units.sh $(RECODE_OLD)/final $(FINAL_SRC) $(RECODE_BUILD)/final_units
+
+# the unit-by-unit proof on a changed source, a changed unit and one unit alone
+test-recode-units: final-rtl recode-ref
+	UNIT_EQUIV="$(UNIT_EQUIV)" RECODE_FILES="$(RTL_FILES)" \
+	    tests/recode/run.sh $(RECODE_OLD)/final $(FINAL_SRC) $(RECODE_BUILD)/tests
 
 equiv-recode: equiv-recode-base equiv-recode-final
 

@@ -10,6 +10,7 @@ old=${1:?$usage}
 new=${2:?$usage}
 work=${3:?$usage}
 : "${UNIT_EQUIV:?$usage}" "${RECODE_FILES:?$usage}"
+only=${RECODE_ONLY:-}
 
 # module, instance in the top, parameters as instantiated
 UNITS=(
@@ -45,8 +46,16 @@ rename="python3 $(dirname "$0")/recode_names.py --revision final"
 
 # Both directions for each unit: release 1.0's netlist against the new RTL,
 # and the new netlist against release 1.0's RTL.
+# RECODE_ONLY names the instances to prove, for tests; such a run is no proof
+# of the whole and never passes.
+proved=0
 for unit in "${UNITS[@]}"; do
     read -r module instance params <<< "$unit"
+    if [[ -n $only && " $only " != *" $instance "* ]]; then
+        echo "skip  $instance (not in RECODE_ONLY)"
+        continue
+    fi
+    proved=$((proved + 1))
     for direction in old_netlist new_netlist; do
         if [[ $direction == old_netlist ]]; then
             candidate=$old_files golden=$new_files to=new
@@ -67,5 +76,9 @@ done
 if (( failed )); then
     echo "recode_units: FAIL"
     exit 1
+fi
+if (( proved < ${#UNITS[@]} )); then
+    echo "recode_units: INCOMPLETE, $proved of ${#UNITS[@]} units proved (RECODE_ONLY)"
+    exit 3
 fi
 echo "recode_units: all ${#UNITS[@]} units equal in both directions, other sources the same text"
