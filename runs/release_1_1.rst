@@ -83,17 +83,47 @@ final      release 1.0's netlist against the new RTL   33,027        no answer  
 final      new netlist against release 1.0's RTL       33,027        no answer  125 s
 final      same, resets named for 4 cycles             33,027        no answer  1,468 s
 final      same, registers paired by name              33,027        no answer  162 s
+final      unit by unit, both directions (below)       32,642        equal      56 s
 =========  ==========================================  ============  =========  ========
 
-The final revision's proofs gave no answer: the search found no relation
-between the registers, although the two netlists then hold the same 18,150
-register names, and with registers paired by name it stopped on a register
-whose set and clear differ in form (u_ahb_regs.committed[16]). No answer is
-no proof, so the recode of the final revision is not proved against release
-1.0 and is listed as open. What stands for it is the sign-off command's
-register check of the final netlist against the recoded RTL, make
-final-equiv, the final bench and the beat comparison with the base (section
-4).
+The final revision's whole-block proofs gave no answer: the search found no
+relation between the registers, although the two netlists then hold the same
+18,150 register names, and with registers paired by name it stopped on a
+register whose set and clear differ in form (u_ahb_regs.committed[16]). The
+cause is the size of the proof, not the recode. Release 1.0's own final
+RTL, synthesised again (the netlist is byte for byte release 1.0's), gives
+no answer against itself either, while release 1.0's routed netlist of the
+same RTL is still proved in 33 s. The notes of the tools (section 3) list
+the settings tried.
+
+The final revision's recode is therefore proved unit by unit with make
+equiv-recode-final-units (commit 59317e5). Only five source files differ
+between the revisions (splitter, distance, front end, labeler and its free
+count), and the script first checks that every other source, the top
+included, is the same text. Each recoded unit is then synthesised alone,
+with its parameters as the top instantiates it, its register names are
+moved across the recode by scripts/recode_names.py --unit, and it is proved
+against the other revision's RTL of the same unit, in both directions. The
+table gives the results (search time, three threads).
+
+================  ==================  ============  ==============  ==============
+Instance          Module              Names moved   Old netlist     New netlist
+                                                    against new     against old
+                                                    RTL             RTL
+================  ==================  ============  ==============  ==============
+u_splitter        tps_splitter        23,556        equal, 8 s      equal, 6 s
+u_distance        tps_distance        8,271         equal, 3 s      equal, 3 s
+u_front_end       tps_front_end       759           equal, 4 s      equal, 4 s
+u_fg_labeler      tps_labeler CORE=0  26            equal, 5 s      equal, 6 s
+u_core_labeler    tps_labeler CORE=1  30            equal, 8 s      equal, 9 s
+================  ==================  ============  ==============  ==============
+
+Since the top and the other units are the same text, the five proofs make
+up a proof of the whole revision. The run took about 18 minutes, nearly all
+of it in synthesis. make test-recode-units shows the script failing on a
+changed source outside the units and on a splitter whose lb_ready also
+waits for a free merge bank within a row (a difference in both directions),
+and ending incomplete (exit 3) when only one unit is proved.
 
 The whole bench passes on both recoded revisions (design and bench groups of
 the sign-off command), and the register check passes on the base's netlist:
@@ -258,8 +288,9 @@ The items below failed, were not run or remain open.
   the own check fails and stopped make signoff before the final revision's
   sign-off run; the sign-off command's own proofs of that netlist (equiv and
   rtl) stand beside it (section 4).
-* The recode of the final revision is not proved against release 1.0 (no
-  answer in four attempts, section 1.3).
+* The recode of the final revision is not proved against release 1.0 as a
+  whole (no answer in four attempts). It is proved unit by unit, with the
+  rest of the sources the same text (section 1.3).
 * What in release 1.0's splitter made the register check mispair its
   registers was not isolated: the small case pairs every declaration style.
 * The kit's extra DRC rules did not end on release 1.1's GDS files (runs
