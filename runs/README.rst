@@ -112,6 +112,15 @@ this file give the cause and the fix.
      - 4,006 edges over the adjustment, none short of tracks
      - 0 router, 0 antenna deck
      - 2,558,580 routed
+   * - release_1_1 (both revisions)
+     - 59317e5
+     - GDS, whole sign-off from a clean checkout, layouts equal to 7bc77ed's
+     - as 7bc77ed (base sign-off +0.046, final +0.024 over all modes)
+     - 0.000
+     - base +0.011, final +0.078 (sign-off)
+     - as 7bc77ed
+     - 0 antenna deck; extra rules 235 of 292 outputs, M2.c1 5 in the SRAM
+     - as 7bc77ed
 
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each revision, one set of rows per configuration name. It

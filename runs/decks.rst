@@ -445,3 +445,51 @@ base's log and 71 in the final revision's, of at least 292, and the report
 with the markers is written only at a run's end. So the extra rules have not
 ended on release 1.1 either, and no marker of the block's own layout is
 known. The kit's three SRAM macros are clean on their own (section 3).
+
+7 Release 1.1, extra rules to the end
+=====================================
+
+The extra rules were run again on the GDS files of release 1.1 from the
+clean build of commit 7bc77ed (base sha256 932178cb..., final revision
+6a68e0d7...), in deep mode on one thread each, side by side, with the time
+limit raised to 30,000 s and nothing stopped by hand. The clean build of
+release 1.1's commit 59317e5 gave GDS files that differ from these only in
+the date fields of their BGNLIB and BGNSTR records. The table gives the
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Wall time
+     - Rule outputs
+     - Markers in the log
+     - End
+   * - Base
+     - over 19,200 s
+     - 235 of at least 292
+     - M2.c1: 5, all other rules 0
+     - still running in the latch-up rule LU.d1 when this record was
+       written
+   * - Final
+     - 18,735 s
+     - 235 of at least 292
+     - M2.c1: 5, all other rules 0
+     - killed (exit 137) by a memory guard at 22:58, to keep the final
+       revision's release run, which held about 30 GB, from running out
+       of memory
+
+The deck's log prints each rule's marker count as the rule ends, while the
+report with the markers' places is written only at a run's end. In both
+logs rule M2.c1 has 5 markers, the count that first_layout's complete run
+gave for the five Via1 squares inside the two-port SRAM's row decoder
+(section 3.3), which the macros alone do not show in flat or deep mode.
+Every other rule that ended counted 0 markers, including the latch-up
+rules LU.a, LU.c and LU.c1. The slowest deck lines were the stepped growth
+of line 1275 (6,741 s of sizing booleans and 2,441 s of sizings on the
+base) and line 859 (3,657 s).
+
+So the extra rules have still not ended on release 1.1. The kit runner's
+parallel mode (``--mp``) does not help here, because it runs the extra
+rules as one process. The next run should have the machine to itself, with
+no sign-off run beside it, for about six hours.
