@@ -211,6 +211,9 @@ sign-off read +0.0235 ns (0.9 ps apart).
 4 Sign-off and release runs
 ===========================
 
+4.1 First clean run
+-------------------
+
 A clean checkout of commit 7bc77ed ran ``make -j 2 signoff`` with an empty
 HOME (exit 2 after 5,808 s). Both layouts were built, and their GDS files
 equal the local builds except for the date fields of their records; the
@@ -249,11 +252,68 @@ at commit ae85aab (the renewed record):
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS dingle_tps: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-It took 3,224 s and ran beside no other sign-off run.
+It took 3,224 s and ran beside no other sign-off run. The final
+revision's release run was started alone on the same build and was killed
+by the kernel for want of memory after 2,524 s, with 23 groups passed, when
+other jobs had been started beside it (section 4.2 says what a run needs).
 
-The final revision's release run was not made, for want of time.
+4.2 Release 1.1
+---------------
 
-The table gives the main sign-off figures of both revisions.
+Commit 59317e5 runs the final netlist's own proof after both sign-off
+runs, where it had stopped make before the final revision's run, and adds
+the unit-by-unit proof of section 1.3. It changes no source, constraint or
+layout script. A clean checkout of it ran ``make -j 2 signoff
+SIGNOFF_JOBS=4`` with an empty HOME (exit 2 after 13,796 s). Four jobs for each sign-off
+run, in place of eight, kept its memory below what the machine held beside
+the extra DRC rules (runs/decks.rst), since a run at eight jobs held 38 GB
+at its peak.
+
+Both layouts equal those of section 4.1: the DEF files and netlists are the
+same, and the GDS files differ only in the date fields of their BGNLIB and
+BGNSTR records. The base's run ended:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 5040 s
+   PASS  mutants      2 of 2 items passed, 5749 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dingle_tps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The final revision's run ended:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 1294 s
+   PASS  rtl          7 of 7 items passed, 4662 s
+   PASS  mutants      2 of 2 items passed, 5928 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dingle_tps_final: 31 passed; not applicable: rebuilt, levels, faults
+
+make final-equiv then gave no answer (exit 2), as in section 1.3, and so
+make signoff ended with exit 2.
+
+The final revision's release run followed on the same build, alone, with
+eight jobs:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 1273 s
+   PASS  mutants      2 of 2 items passed, 3661 s
+   PASS  rtl          7 of 7 items passed, 3872 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dingle_tps_final: 31 passed; not applicable: rebuilt, levels, faults
+
+It took 4,059 s and ran beside no other sign-off run.
+
+The base's release run is the one of section 4.1, on a layout equal to
+this build's. Release 1.1 is commit 59317e5.
+
+4.3 Figures
+-----------
+
+The table gives the main sign-off figures of both revisions, which the runs
+of sections 4.1 and 4.2 read alike.
 
 =====================================  ===================  ===================
 Figure                                 Base                 Final revision
@@ -284,20 +344,22 @@ The items below failed, were not run or remain open.
   Under the relation that register names give, 74,518 of 78,481 goals hold
   and the rest fail first at u_ahb_regs.committed[16], a register that
   resets to 1, in a state that the tool says no run reaches. Release 1.0's
-  final netlist was proved in 32 s. A proof that gives no answer fails, so
-  the own check fails and stopped make signoff before the final revision's
-  sign-off run; the sign-off command's own proofs of that netlist (equiv and
-  rtl) stand beside it (section 4).
+  own synthesised netlist gives no answer either (section 1.3). A proof
+  that gives no answer fails, so make signoff ends with exit 2 after both
+  sign-off runs; the sign-off command's own proofs of that netlist (equiv
+  and rtl) pass (section 4).
 * The recode of the final revision is not proved against release 1.0 as a
   whole (no answer in four attempts). It is proved unit by unit, with the
   rest of the sources the same text (section 1.3).
 * What in release 1.0's splitter made the register check mispair its
   registers was not isolated: the small case pairs every declaration style.
-* The kit's extra DRC rules did not end on release 1.1's GDS files (runs
-  stopped after 2 h 46 min, runs/decks.rst, section 6), so no marker of the
-  block's own layout is known.
+* The kit's extra DRC rules reached 235 of at least 292 rule outputs on
+  each release 1.1 GDS (runs/decks.rst, section 7) and did not end: the
+  final revision's run was killed by a memory guard during its release
+  run, and the base's had not ended when this was written. The only
+  markers counted are M2.c1's 5 inside the two-port SRAM's row decoder.
 * Mutants: mask[2] of the core labeler's merge survives in both revisions
-  and a_we stuck at 1 of line memory 0 in the final revision, each with a
-  bounded search and no proof (tb/README.rst).
-* The final revision's copy of the testbench README, carried in
-  eco/final.patch, still gives the old stalls-run time and survivor table.
+  and a_we stuck at 1 of line memory 0 in the final revision. No directed
+  case can reach either, and their unit proofs (make mutant-proofs) give no
+  answer, while the controls beside them are found unequal as they must be
+  (tb/README.rst, section 6).
