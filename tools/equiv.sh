@@ -8,7 +8,7 @@ set -euo pipefail
 netlist=${1:?usage: equiv.sh NETLIST WORK_DIR}
 work=${2:?usage: equiv.sh NETLIST WORK_DIR}
 threads=${EQUIV_THREADS:-4}
-wall_s=${EQUIV_WALL_S:-1800}
+wall_s=${EQUIV_WALL_S:-7200}
 reset=${EQUIV_RESET:-}
 
 : "${DESIGN_TOP:?}" "${RTL_FILES:?}" "${SLOW_LIBS:?}"

@@ -29,6 +29,10 @@ SIM             = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(SIM
 
 EQUIV_TOOL     := eqcheck
 EQUIV_THREADS  ?= 4
-EQUIV_WALL_S   ?= 1800
+# eqcheck's own default wall budget. The budget changes how the search goes,
+# not only how long it may take: at 1800 s the final revision's whole-block
+# proof ended after 118 s with no relation found between the registers
+# (exit 2), and at 7200 s the same job is proved in 54 s.
+EQUIV_WALL_S   ?= 7200
 EQUIV           = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh
 UNIT_EQUIV      = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/unit_equiv.sh

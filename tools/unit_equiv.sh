@@ -9,7 +9,7 @@ usage="usage: unit_equiv.sh MODULE WORK_DIR (UNIT_CANDIDATE_RTL, UNIT_GOLDEN_RTL
 module=${1:?$usage}
 work=${2:?$usage}
 threads=${EQUIV_THREADS:-4}
-wall_s=${EQUIV_WALL_S:-1800}
+wall_s=${EQUIV_WALL_S:-7200}
 params=${UNIT_PARAMS:-}
 rename=${UNIT_RENAME:-}
 
