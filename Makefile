@@ -186,7 +186,7 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j 4 --out $(BUILD)/signoff/coverage
 
 ci: lint model-test cases-check xcheck function mutants coverage check-floorplan early \
-    gds scan-sim equiv check-layout check-ties test-layout test-power final-lint test-compare final-compare test-final \
+    gds scan-sim equiv test-equiv check-layout check-ties test-layout test-power final-lint test-compare final-compare test-final \
     test-reroute
 
 # ----------------------------------------------------------------------------
@@ -201,11 +201,12 @@ ci: lint model-test cases-check xcheck function mutants coverage check-floorplan
 
 SIGNOFF_JOBS ?= 8
 
-# The final netlist's own proof against its RTL gives no answer (listed in the
-# README), so it runs once both sign-off runs have ended, and its failure
-# still fails make signoff.
+# The final netlist's own proof against its RTL, and the same proof on a bad
+# copy of that netlist, run once both sign-off runs have ended; either one's
+# failure fails make signoff.
 signoff: signoff-base signoff-final
 	$(MAKE) --no-print-directory final-equiv
+	$(MAKE) --no-print-directory test-final-equiv
 
 signoff-base: lint model-test cases-check xcheck check-floorplan gds scan-sim equiv check-layout check-ties test-layout \
               test-power
@@ -245,11 +246,17 @@ xcheck:
 
 EQUIV_BUILD    := $(BUILD)/equiv
 
-.PHONY: equiv
+.PHONY: equiv test-equiv
 
 equiv: eco
 	@test -n "$(RTL_FILES)" || { echo "equiv: no RTL files in design.json" >&2; exit 1; }
 	$(EQUIV) $(NETLIST) $(EQUIV_BUILD)
+
+# the same proof on the netlist with ds_tvalid's output buffer made an
+# inverter, which must be found unequal, and on a missing netlist
+test-equiv: eco
+	@test -n "$(RTL_FILES)" || { echo "test-equiv: no RTL files in design.json" >&2; exit 1; }
+	EQUIV="$(EQUIV)" tests/equiv/run.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/equiv_tests
 
 # ----------------------------------------------------------------------------
 # Zero-based recode against release 1.0

@@ -21,7 +21,7 @@ FINAL_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load
 
 .PHONY: final-rtl final-lint final-function final-gds final-checks final-scan-sim final-equiv test-final test-reroute final-guard \
         final-synth final-floorplan final-scan final-pdn final-place final-cts final-route final-eco final-reroute final-merge \
-        final-scan-sim-run final-equiv-run
+        final-scan-sim-run final-equiv-run test-final-equiv test-final-equiv-run
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -136,6 +136,13 @@ final-equiv: final-gds
 
 final-equiv-run: final-guard
 	$(EQUIV) $(FLOW_BUILD)/final.v $(FLOW_BUILD)/equiv
+
+# the final netlist's proof on its bad copy and on a missing netlist
+test-final-equiv: final-gds
+	$(FINAL_MAKE) FLOW_BUILD=$(FINAL_FLOW) RTL_FILES="$(FINAL_RTL_FILES)" test-final-equiv-run
+
+test-final-equiv-run: final-guard
+	EQUIV="$(EQUIV)" tests/equiv/run.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/equiv_tests
 
 # ----------------------------------------------------------------------------
 # Views and sign-off
