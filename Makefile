@@ -263,10 +263,11 @@ test-equiv: eco
 # ----------------------------------------------------------------------------
 
 # Release 1.0 declared some registers from 1, and their names moved with the
-# index when they became zero-based. Matched by function alone, the proof
-# finds no relation between the registers, so the names of one netlist are
-# moved across the recode first. For each revision, release 1.0's netlist is
-# proved against the new RTL, and the new netlist against release 1.0's RTL.
+# index when they became zero-based. Matched by function alone, the base's
+# proof found no relation between the registers at a wall budget of 1800 s,
+# so the names of one netlist are moved across the recode first. For each
+# revision, release 1.0's netlist is proved against the new RTL, and the new
+# netlist against release 1.0's RTL.
 RECODE_REF   ?= b1ac1fc
 RECODE_BUILD := $(BUILD)/recode
 RECODE_OLD   := $(RECODE_BUILD)/old
@@ -296,9 +297,9 @@ equiv-recode-final: final-rtl recode-ref
 	python3 scripts/recode_names.py $(FINAL_FLOW)/synth.v $(RECODE_BUILD)/final_new_netlist.v --to old --revision final
 	RTL_FILES="$(addprefix $(RECODE_OLD)/final/,$(RTL_FILES))" $(EQUIV) $(RECODE_BUILD)/final_new_netlist.v $(RECODE_BUILD)/final_new_netlist
 
-# The whole final revision gives no answer either way, so its recoded units
-# are proved one at a time, as instantiated, and the rest must be the same
-# text.
+# The final revision's recoded units proved one at a time, as instantiated,
+# with the rest the same text: the proof of the recode that gave an answer
+# while the whole block's proofs had a wall budget of 1800 s.
 equiv-recode-final-units: final-rtl recode-ref
 	UNIT_EQUIV="$(UNIT_EQUIV)" RECODE_FILES="$(RTL_FILES)" \
 	    scripts/recode_units.sh $(RECODE_OLD)/final $(FINAL_SRC) $(RECODE_BUILD)/final_units
