@@ -493,3 +493,25 @@ So the extra rules have still not ended on release 1.1. The kit runner's
 parallel mode (``--mp``) does not help here, because it runs the extra
 rules as one process. The next run should have the machine to itself, with
 no sign-off run beside it, for about six hours.
+
+8 Release 1.1, third attempt
+============================
+
+The extra rules were started again at the start of a session, in deep mode
+on one thread each, side by side, with the time limit at 28,000 s, on the
+GDS files of the clean build of commit 59317e5 (base sha256
+d4788f39cdfb8235..., final revision 9d6b9036dd9d5632...), which are the
+layouts of release 1.1. Beside them ran the base's release run (Release 1.1, section 4.2) and then
+a clean make signoff of the release commit.
+
+At about 8,100 s the machine's disk filled: build folders of earlier clean
+checkouts were still on it, and the clean make signoff beside the runs
+stopped on the same full disk. The script's log lines could no longer be
+written, and both runs ended with exit 1, the base's after 9,862 s and the
+final revision's after 10,055 s. Their logs hold seven rule outputs each,
+NW.a to NW.e1, all with 0 markers, and each report holds the 44 categories
+that had been reached, with no marker. About six hours would have been
+needed from the restart, longer than was left of the session, so the runs
+were not started again. The extra rules have therefore still not ended on
+release 1.1's GDS files. The next attempt needs a machine with the disk
+cleared first and about six hours with nothing else on it.
