@@ -121,6 +121,16 @@ this file give the cause and the fix.
      - as 7bc77ed
      - 0 antenna deck; extra rules 235 of 292 outputs, M2.c1 5 in the SRAM
      - as 7bc77ed
+   * - release_1_1 (both revisions, release commit)
+     - 0ea5667
+     - GDS, whole sign-off from a clean checkout with the final netlist's
+       own proof, layouts equal to 59317e5's
+     - as 7bc77ed (base sign-off +0.046, final +0.024 over all modes)
+     - 0.000
+     - base +0.011, final +0.078 (sign-off)
+     - as 7bc77ed
+     - extra rules ended with exit 1 on a full disk after 7 outputs, 0 markers
+     - as 7bc77ed
 
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each revision, one set of rows per configuration name. It

@@ -84,19 +84,28 @@ final      new netlist against release 1.0's RTL       33,027        no answer  
 final      same, resets named for 4 cycles             33,027        no answer  1,468 s
 final      same, registers paired by name              33,027        no answer  162 s
 final      unit by unit, both directions (below)       32,642        equal      56 s
+final      release 1.0's netlist against the new RTL,  33,027        equal      60 s
+           wall budget 7200 s
+final      new netlist against release 1.0's RTL,      33,027        equal      66 s
+           wall budget 7200 s
 =========  ==========================================  ============  =========  ========
 
-The final revision's whole-block proofs gave no answer: the search found no
-relation between the registers, although the two netlists then hold the same
-18,150 register names, and with registers paired by name it stopped on a
-register whose set and clear differ in form (u_ahb_regs.committed[16]). The
-cause is the size of the proof, not the recode. Release 1.0's own final
-RTL, synthesised again (the netlist is byte for byte release 1.0's), gives
-no answer against itself either, while release 1.0's routed netlist of the
-same RTL is still proved in 33 s. The notes of the tools (section 3) list
-the settings tried.
+The final revision's whole-block proofs first gave no answer, each with the
+equivalence script's wall budget of 1800 s: the search found no relation
+between the registers, although the two netlists then hold the same 18,150
+register names, and with registers paired by name it stopped on a register
+whose set and clear differ in form (u_ahb_regs.committed[16]). Release
+1.0's own final RTL, synthesised again (the netlist is byte for byte release
+1.0's), gave no answer against itself either, while release 1.0's routed
+netlist of the same RTL was proved in 33 s. The cause was the budget: with
+the wall budget at 7200 s (commit 510c238, the notes of the tools, section
+3), the same two jobs are proved: ``make pdn equiv-recode-final`` from a
+clean checkout of commit 0ea5667, with an empty HOME, ended with exit 0 in
+663 s, with both directions equal in 60 s and 66 s of search on four
+threads. Its renamed netlists are byte for byte those of the runs at
+1800 s.
 
-The final revision's recode is therefore proved unit by unit with make
+The final revision's recode was first proved unit by unit with make
 equiv-recode-final-units (commit 59317e5). Only five source files differ
 between the revisions (splitter, distance, front end, labeler and its free
 count), and the script first checks that every other source, the top
@@ -306,14 +315,100 @@ eight jobs:
 
 It took 4,059 s and ran beside no other sign-off run.
 
-The base's release run is the one of section 4.1, on a layout equal to
-this build's. Release 1.1 is commit 59317e5.
+The base's release run was then the one of section 4.1, on a layout equal
+to this build's, and commit 59317e5 was named release 1.1 until the runs of
+section 4.3.
 
-4.3 Figures
+The base's release run was made again on this build of 59317e5, alone, with
+four jobs and nice 5, beside the two extra-rule DRC runs of Extra DRC rules
+and stricter antenna deck, section 8 (started 00:23 UTC, the 26th):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 1075 s
+   PASS  drc          3 of 3 items passed, 4052 s
+   PASS  rtl          7 of 7 items passed, 4723 s
+   figures: bench_frame_cycles=1.027e+05 synth_cells=1.2062e+05 ... power_mw=233.18 period_ns=6.45 setup_slack_ns=0.045503 hold_slack_ns=0.011324 ...
+   SIGNOFF PASS dingle_tps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It took 5,423 s, with a peak of 13.2 GB in the sign-off command's own
+process, and ran beside no other sign-off run.
+
+4.3 Release 1.1 at commit 0ea5667
+---------------------------------
+
+Commit 510c238 gives every equivalence proof the tool's default wall budget
+of 7200 s in place of 1800 s, with which the final netlist's own proof is
+decided (the notes of the tools, section 3), and commit ca32197 adds that
+proof's bad-input test (tests/equiv: ds_tvalid's output buffer made an
+inverter must be found unequal, and a missing netlist must fail) as make
+test-equiv in make ci and make test-final-equiv in make signoff, after make
+final-equiv. Commit 0ea5667 changes only the recode targets' comments. No
+source, constraint or layout script changed since 59317e5.
+
+A first clean checkout of 0ea5667 ran ``make -j 2 signoff SIGNOFF_JOBS=4``
+with an empty HOME beside the two extra-rule DRC runs. It stopped in the
+base's sign-off run, whose drc group could not write its copy of the GDS
+(errno 28, no space left on device): build folders of earlier clean
+checkouts still filled the machine's disk. They were removed, and a new
+clean checkout of 0ea5667 ran ``make -j 2 signoff SIGNOFF_JOBS=6`` with an
+empty HOME, alone but for a clean checkout's make equiv-recode-final and
+make test-equiv (exit 0 after 10,514 s). Six jobs for each sign-off run, where four
+had been used beside the DRC runs, gained time; neither sign-off run ran
+beside the other.
+
+Its synthesised, routed and final netlists and DEF files are byte for byte
+those of 59317e5's clean build, and its GDS files differ from them only in
+the date fields of their BGNLIB and BGNSTR records (one and 394 records in
+the base, one and 393 in the final revision). The base's run ended after
+65 minutes:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 3532 s
+   PASS  mutants      2 of 2 items passed, 3914 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=233.18 period_ns=6.45 setup_slack_ns=0.045503 hold_slack_ns=0.011324 ...
+   SIGNOFF PASS dingle_tps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The final revision's run ended:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 1350 s
+   PASS  rtl          7 of 7 items passed, 4575 s
+   PASS  mutants      2 of 2 items passed, 4620 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=247.73 period_ns=6.45 setup_slack_ns=0.023536 hold_slack_ns=0.078339 ...
+   SIGNOFF PASS dingle_tps_final: 31 passed; not applicable: rebuilt, levels, faults
+
+make final-equiv and make test-final-equiv then ended:
+
+.. code-block:: text
+
+   equiv: build/final/flow/final.v is equivalent to the RTL
+   ok     inverted_output (exit 1)
+   ok     missing_netlist (exit 1)
+   equiv tests: PASS, 2 of 2 bad inputs failed as expected
+   make exit 0 in 10514 s
+
+A clean checkout of 0ea5667 also ran ``make pdn equiv-recode-final`` (exit
+0 in 663 s, section 1.3) and ``make test-equiv`` (exit 0 in 802 s, with
+the base's flow to its ECO stage): the routed base netlist with
+ds_tvalid's output buffer made an inverter is found unequal (exit 1), and a
+missing netlist fails.
+
+The release bars of both revisions are the runs of section 4.2 on the
+clean build of 59317e5, whose layouts are these: the base's in 5,423 s and
+the final revision's in 4,059 s, each SIGNOFF PASS and each alone. They
+were not repeated on this build, whose layouts are the same. Release 1.1 is
+commit 0ea5667.
+
+4.4 Figures
 -----------
 
 The table gives the main sign-off figures of both revisions, which the runs
-of sections 4.1 and 4.2 read alike.
+of sections 4.1 to 4.3 read alike.
 
 =====================================  ===================  ===================
 Figure                                 Base                 Final revision
@@ -338,26 +433,21 @@ next states rest on 64 random runs of 20,000 cycles with no difference.
 
 The items below failed, were not run or remain open.
 
-* make final-equiv, the project's proof of the final revision's netlist
-  against its recoded RTL, gives no answer (exit 2), on the synthesised and
-  on the final netlist, also with both resets named (1,031 s of search).
-  Under the relation that register names give, 74,518 of 78,481 goals hold
-  and the rest fail first at u_ahb_regs.committed[16], a register that
-  resets to 1, in a state that the tool says no run reaches. Release 1.0's
-  own synthesised netlist gives no answer either (section 1.3). A proof
-  that gives no answer fails, so make signoff ends with exit 2 after both
-  sign-off runs; the sign-off command's own proofs of that netlist (equiv
-  and rtl) pass (section 4).
-* The recode of the final revision is not proved against release 1.0 as a
-  whole (no answer in four attempts). It is proved unit by unit, with the
-  rest of the sources the same text (section 1.3).
+* make final-equiv gave no answer at the wall budget of 1800 s in the
+  clean runs of sections 4.1 and 4.2, so make signoff ended with exit 2 on
+  59317e5; at 7200 s it is decided (section 4.3). The search itself was
+  not read: the notes of the tools record that the budget changes the
+  answer, not why.
 * What in release 1.0's splitter made the register check mispair its
   registers was not isolated: the small case pairs every declaration style.
 * The kit's extra DRC rules reached 235 of at least 292 rule outputs on
-  each release 1.1 GDS (runs/decks.rst, section 7) and did not end: the
-  final revision's run was killed by a memory guard during its release
-  run, and the base's had not ended when this was written. The only
-  markers counted are M2.c1's 5 inside the two-port SRAM's row decoder.
+  each release 1.1 GDS (Extra DRC rules and stricter antenna deck, section
+  7) and did not end: the final
+  revision's run was killed by a memory guard during its release run, and
+  the base's by the session's end. The only markers counted are M2.c1's 5
+  inside the two-port SRAM's row decoder. A third attempt ended with exit 1
+  on both after about 2.7 hours, when the disk filled (same record, section
+  8).
 * Mutants: mask[2] of the core labeler's merge survives in both revisions
   and a_we stuck at 1 of line memory 0 in the final revision. No directed
   case can reach either, and their unit proofs (make mutant-proofs) give no
