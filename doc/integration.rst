@@ -646,7 +646,7 @@ nominal parasitics of the earlier views, shift hold at the fast corner read
 =================
 
 The limits that remain are given below for each revision (base: run
-corrected_base; final: run final_revision, runs/final_revision.rst).
+corrected_base; final: run final_revision, Final revision).
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,7 @@ Corrected base and closure
 
 The base revision with provisional labels (commit 714aaea) was laid out
 with the tie-cell placement and the Metal2 pass-through pins of
-runs/constant_chains.rst and runs/pin_access.rst, at eight threads. Synthesis
+Constant chains and Pass-through pins, at eight threads. Synthesis
 gives 120,640 cells against 114,624 before, 0.067 mm2 more. The worst
 placed path was in the distance unit, not in the labelers: choosing among
 the labels above by whether their sources are set took the mapping through

@@ -275,7 +275,7 @@ the unit-by-unit proof of section 1.3. It changes no source, constraint or
 layout script. A clean checkout of it ran ``make -j 2 signoff
 SIGNOFF_JOBS=4`` with an empty HOME (exit 2 after 13,796 s). Four jobs for each sign-off
 run, in place of eight, kept its memory below what the machine held beside
-the extra DRC rules (runs/decks.rst), since a run at eight jobs held 38 GB
+the extra DRC rules (Extra DRC rules and stricter antenna deck), since a run at eight jobs held 38 GB
 at its peak.
 
 Both layouts equal those of section 4.1: the DEF files and netlists are the
@@ -452,4 +452,4 @@ The items below failed, were not run or remain open.
   and a_we stuck at 1 of line memory 0 in the final revision. No directed
   case can reach either, and their unit proofs (make mutant-proofs) give no
   answer, while the controls beside them are found unequal as they must be
-  (tb/README.rst, section 6).
+  (Dingle-TPS Testbench, section 6).

@@ -136,6 +136,6 @@ reason = "test_mode is held low in functional operation; the reset bypass is exe
 
 # The kit's extra rules run on one core and took 5.2 hours on this die;
 # a release run of a block of over 10,000 cells leaves them out too, so
-# make -f decks.mk runs them on their own (runs/decks.rst).
+# make -f decks.mk runs them on their own (Extra DRC rules and stricter antenna deck).
 [decks]
 extra_rules = false
