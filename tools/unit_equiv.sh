@@ -93,9 +93,14 @@ status=0
 timeout --kill-after=60 $((wall_s + 300)) eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
 verdict=$(grep -o 'Verdict: [A-Z-]*' out/eqcheck.log 2>/dev/null | tail -n 1 || true)
 
+# Other scripts read only the word after the module: equal, unequal or
+# undecided, never the tool's own verdict.
 if (( status == 0 )); then
-    echo "unit_equiv: $module ${params:+($params) }equivalent (${verdict#Verdict: })"
+    echo "unit_equiv: $module ${params:+($params) }equal (${verdict#Verdict: })"
+elif (( status == 1 )) && [[ $verdict == "Verdict: NOT-EQUIVALENT" ]]; then
+    echo "unit_equiv: FAIL, $module ${params:+($params) }unequal, eqcheck exit $status (${verdict#Verdict: }, log in $work/out)" >&2
+    exit 1
 else
-    echo "unit_equiv: FAIL, $module ${params:+($params) }eqcheck exit $status ${verdict:+(${verdict#Verdict: }) }(log in $work/out)" >&2
+    echo "unit_equiv: FAIL, $module ${params:+($params) }undecided, eqcheck exit $status ${verdict:+(${verdict#Verdict: }) }(log in $work/out)" >&2
     exit "$status"
 fi
