@@ -89,7 +89,7 @@ for proof in "${PROOFS[@]}"; do
 
     if [[ $expected == equal && $status == 0 ]]; then
         echo "PASS  $tag: mutant changes no output, $summary"
-    elif [[ $expected == unequal && $status == 1 ]] && grep -q '(NOT-EQUIVALENT)' "$dir/proof.log"; then
+    elif [[ $expected == unequal && $status == 1 ]] && grep -q -E "^unit_equiv: FAIL, $module( \\([^)]*\\))? unequal," "$dir/proof.log"; then
         echo "PASS  $tag: control mutant found unequal, $summary"
     else
         echo "FAIL  $tag: expected $expected, $summary"
