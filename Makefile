@@ -264,7 +264,7 @@ test-equiv: eco
 
 # Release 1.0 declared some registers from 1, and their names moved with the
 # index when they became zero-based. Matched by function alone, the base's
-# proof found no relation between the registers at a wall budget of 1800 s,
+# proof found no register correspondence at a wall budget of 1800 s,
 # so the names of one netlist are moved across the recode first. For each
 # revision, release 1.0's netlist is proved against the new RTL, and the new
 # netlist against release 1.0's RTL.

@@ -68,7 +68,7 @@ tps_labeler_free    count_t (combinational)                           bit k at k
 make equiv-recode proves each revision against release 1.0 in both
 directions with the project's equivalence proof (mode replace, scan_en and
 test_mode held at 0). Matched by function alone, the first attempt on the
-base ended undecided after 1,800 s: no relation between the registers was
+base ended undecided after 1,800 s: no register correspondence was
 found, since their names differ. scripts/recode_names.py therefore moves the
 recoded registers' names of one netlist across the recode (33,566 names in
 23 families for the base), and the proof then pairs them. The table gives
@@ -91,8 +91,8 @@ final      new netlist against release 1.0's RTL,      33,027        equal      
 =========  ==========================================  ============  =========  ========
 
 The final revision's whole-block proofs first gave no answer, each with the
-equivalence script's wall budget of 1800 s: the search found no relation
-between the registers, although the two netlists then hold the same 18,150
+equivalence script's wall budget of 1800 s: the search found no register
+correspondence, although the two netlists then hold the same 18,150
 register names, and with registers paired by name it stopped on a register
 whose set and clear differ in form (u_ahb_regs.committed[16]). Release
 1.0's own final RTL, synthesised again (the netlist is byte for byte release
