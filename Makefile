@@ -187,7 +187,7 @@ coverage:
 
 ci: lint model-test cases-check xcheck function mutants coverage check-floorplan early \
     gds scan-sim equiv test-equiv check-layout check-ties test-layout test-power final-lint test-compare final-compare test-final \
-    test-reroute
+    test-reroute mutant-open-proofs test-mutant-open-proofs
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -42,7 +42,7 @@ test-mutant-open-proofs: final-rtl
 	seen=0; for item in $(OPEN_PROOF_BAD); do \
 	    grep -q -E "^FAIL  $${item%%:*}: claim [a-z]+, exit 0, $${item#*:}" $(OPEN_PROOF_BUILD)/bad.log && seen=$$((seen + 1)); \
 	done; \
-	passes=$$(grep -c '^PASS  ' $(OPEN_PROOF_BUILD)/bad.log); \
+	passes=$$(grep -c '^PASS  ' $(OPEN_PROOF_BUILD)/bad.log || true); \
 	if [[ $$status == 1 && $$seen == 3 && $$passes == 0 ]]; then \
 	    echo "test-mutant-open-proofs: PASS, 3 of 3 wrong proofs failed for their own reason"; \
 	else \
