@@ -450,6 +450,9 @@ The items below failed, were not run or remain open.
   8).
 * Mutants: mask[2] of the core labeler's merge survives in both revisions
   and a_we stuck at 1 of line memory 0 in the final revision. No directed
-  case can reach either, and their unit proofs (make mutant-proofs) give no
-  answer, while the controls beside them are found unequal as they must be
-  (Dingle-TPS Testbench, section 6).
+  case can reach either, and their unit proofs with the equivalence script
+  (make mutant-proofs) give no answer, while the controls beside them are
+  found unequal as they must be. Induction proofs with an open model
+  checker (make mutant-open-proofs, from commit 5a7497b) show that neither
+  changes an output after a reset, so both stay listed survivors with those
+  proofs (Dingle-TPS Testbench, section 6).
