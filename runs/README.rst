@@ -131,6 +131,16 @@ this file give the cause and the fix.
      - as 7bc77ed
      - extra rules ended with exit 1 on a full disk after 7 outputs, 0 markers
      - as 7bc77ed
+   * - decks (both revisions)
+     - 59317e5
+     - kit's extra DRC rules to the end on release 1.1's GDS files
+     - as 7bc77ed
+     - 0.000
+     - as 7bc77ed
+     - as 7bc77ed
+     - extra rules 292 of 292 outputs, M2.c1 5 in the SRAM row decoder and
+       none in the block; antenna deck 0
+     - as 7bc77ed
 
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each revision, one set of rows per configuration name. It

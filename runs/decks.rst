@@ -20,6 +20,12 @@ layer derivations, before its first rule, so no rule of the extra deck has
 been checked on release 1.0. The kit's three SRAM macros are clean on their
 own under the same rules, in flat and in deep mode.
 
+On release 1.1 both decks ended on both revisions. The stricter antenna
+deck is clean (section 6). The extra rules ended after 6.7 and 6.9 hours on
+one core each, and their only markers are five of rule M2.c1 inside the
+two-port SRAM's row decoder, which the macros alone do not show, and none
+in the block's own layout (section 9).
+
 1 Runs
 ======
 
@@ -515,3 +521,73 @@ needed from the restart, longer than was left of the session, so the runs
 were not started again. The extra rules have therefore still not ended on
 release 1.1's GDS files. The next attempt needs a machine with the disk
 cleared first and about six hours with nothing else on it.
+
+9 Release 1.1, extra rules to the end
+=====================================
+
+The extra rules were started again at the start of a session, on the GDS
+files of section 8 (clean build of commit 59317e5, base sha256
+d4788f39cdfb8235..., final revision 9d6b9036dd9d5632..., the layouts of
+release 1.1), in deep mode on one thread each, side by side, with the time
+limit at 28,000 s. Old build folders were removed first, which left 91 GB
+free. No sign-off or layout run shared the machine, and only proofs of up
+to four threads ran beside them. Both runs ended with KLayout's exit 0 and
+all 292 rule outputs in their logs. The table gives the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Wall time
+     - CPU time
+     - Peak memory
+     - Rule outputs
+     - Markers
+   * - Base
+     - 23,965 s
+     - 23,966 s
+     - 5.7 GB
+     - 292
+     - M2.c1: 5, all other rules 0
+   * - Final
+     - 24,959 s
+     - 24,960 s
+     - 5.7 GB
+     - 292
+     - M2.c1: 5, all other rules 0
+
+The script's verdict on each report is the expected one:
+
+.. code-block:: text
+
+    extra: klayout exit 0 after 23965 s
+    rule                    markers  cells (markers)
+    M2.c1                         5  RM_IHPSG13_2P_ROWDEC6:r180 (2), RM_IHPSG13_2P_ROWDEC6:m90 (2), RM_IHPSG13_2P_ROWDEC6:m0 (1)
+    FAIL  extra: 5 markers in 1 of 272 rules
+
+The final revision's run ends with the same lines after 24,959 s. In both
+runs the only markers are the five of rule M2.c1 in the two-port SRAM's row
+decoder cell (RM_IHPSG13_2P_ROWDEC6), the same five Via1 squares that
+first_layout's complete run gave (section 3.3). scripts/place_markers.py
+puts them at the same 23 places in the nine two-port macros of both
+revisions, two or three in each,
+for example u_front_end.u_line_ram_0 at (391.73, 239.38) and (392.21,
+239.38) um, and g_label_ram[1].u_label_ram at (2684.21, 948.44) um. The
+macro instances were read from the DEF of the same build. No marker lies in
+the block's own layout (standard cells, routing, fill or power grid), and
+every latch-up rule (LU.a to LU.d1) counted 0.
+
+Each of the three SRAM macros is clean under the same rules on its own, in
+flat mode, which decides a marker, and in deep mode (section 3.3). The
+layout merge takes the macros' cells from the kit's GDS files, and the Via1 squares are
+enclosed by 0.035 um on one long side and by 0.05 um or more on the other
+three, which rule M2.c1 allows. The five markers are therefore taken as
+deep mode's split of the decoder's shapes between cells, and no change to
+the block follows from them.
+
+The slowest deck lines of the base's run were the stepped growth of line
+1275 (9,017 s of booleans and 3,262 s of sizings, for size_Cont and the
+latch-up rules), the interaction check of line 859 (4,771 s) and the
+boolean of line 1038 (742 s). The derivations ended and the first rule
+(NW.a) was written after 8,843 s, and the latch-up rules took from 12,688 s
+to 23,467 s, LU.a 4,315 s and LU.d1 3,697 s.

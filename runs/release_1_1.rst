@@ -440,13 +440,12 @@ The items below failed, were not run or remain open.
   answer, not why.
 * What in release 1.0's splitter made the register check mispair its
   registers was not isolated: the small case pairs every declaration style.
-* The kit's extra DRC rules reached 235 of at least 292 rule outputs on
-  each release 1.1 GDS (Extra DRC rules and stricter antenna deck, section
-  7) and did not end: the final
-  revision's run was killed by a memory guard during its release run, and
-  the base's by the session's end. The only markers counted are M2.c1's 5
-  inside the two-port SRAM's row decoder. A third attempt ended with exit 1
-  on both after about 2.7 hours, when the disk filled (same record, section
+* The kit's extra DRC rules ended only in a later session, on the same
+  GDS files (Extra DRC rules and stricter antenna deck, section 9): all
+  292 rule outputs on both revisions, with the five M2.c1 markers inside
+  the two-port SRAM's row decoder as their only markers. Earlier attempts
+  reached 235 outputs before a memory guard and a session's end stopped
+  them (same record, section 7), and then ended on a full disk (section
   8).
 * Mutants: mask[2] of the core labeler's merge survives in both revisions
   and a_we stuck at 1 of line memory 0 in the final revision. No directed
