@@ -86,7 +86,8 @@ row.
 The block frames rows by its own beat count, from the frame size in effect for
 that frame. A frame starts with a beat that has hs_tuser asserted. While the
 block waits for a frame start, beats without hs_tuser are accepted and
-discarded, and each sets the framing error flag. Inside a frame, a beat whose
+discarded, and each sets the framing error flag of the next frame. Inside a
+frame, a beat whose
 hs_tlast differs from the count, or whose hs_tuser is asserted, sets the
 framing error flag and is otherwise used as counted. The frame ends after
 HEIGHT rows.
@@ -116,7 +117,8 @@ Bits            Content
 The split label of a core pixel is the label of its core component at the
 time the pixel is labelled. A non-core foreground pixel carries the label of
 the core that it is assigned to, or a provisional label where no core has
-reached it yet, or 0 where the label pool is short. A provisional label
+reached it yet, or 0 where the label pool is short or its word's spare
+label is taken (Dingle-TPS Specification, section 2.4). A provisional label
 joins a core later through a split merge record, or closes as a region
 without a core pixel, whose descriptor has the same form as any other. The
 rule is given in the Dingle-TPS Specification, sections 2.3 and 2.4. A
@@ -187,9 +189,10 @@ records of row HEIGHT.
 3. Split merge records, by increasing retired label.
 4. Split region descriptors, type 1 then type 2, by increasing label.
 
-A label is reused only after the records that retire or release it have been
-sent. The label stream of row y can run ahead of the records of earlier rows,
-because the two streams are independent.
+On the descriptor stream, a label is reused only after the records that
+retire or release it. The label stream can show its next use earlier, because
+the two streams are independent and the label stream of row y can run ahead
+of the records of earlier rows.
 
 5 Stream handshakes
 ===================
@@ -213,13 +216,14 @@ always OKAY. Every register is 32 bits wide at a word address. Byte and
 halfword writes update only the addressed byte lanes, and wider transfers
 write all four. A write to COMMIT or a clearing write to STATUS acts only when
 it includes byte lane 0. Unmapped addresses read as zero and ignore writes.
-HRDATA holds its last value outside read data phases. The map is given below.
+HRDATA holds its last value outside read data phases, and a fabric reset
+clears it. The map is given below.
 
 =======  ============  ======  ==========  =============================================
 Offset   Name          Access  Reset       Fields
 =======  ============  ======  ==========  =============================================
 0x000    ID            RO      0x54505302  block identifier and revision
-0x004    COMMIT        WO      0           bit 0: write 1 to commit the working registers
+0x004    COMMIT        WO      0           bit 0: write 1 to commit the working registers, reads 0
 0x008    FRAME_SIZE    RW      0x03000400  10:0 width in pixels, 26:16 height in rows
 0x00C    PLANE_A       RW      0           15:0 signed x slope, 1/1024 height units per pixel
 0x010    PLANE_B       RW      0           15:0 signed y slope, 1/1024 height units per row
@@ -228,7 +232,7 @@ Offset   Name          Access  Reset       Fields
 0x01C    DEPTH         RW      0x00000008  5:0 core depth
 0x020    BARRIER       RW      0           0 enable of the height-step barrier
 0x024    STEP          RW      0           11:0 step of the barrier, height units
-0x028    FRAME_COUNT   RO      0           15:0 frames completed
+0x028    FRAME_COUNT   RO      0           15:0 frames completed since the pixel reset
 0x02C    STATUS        RW1C    0           0 framing error, 1 foreground overflow, 2 split overflow
 =======  ============  ======  ==========  =============================================
 
@@ -249,8 +253,9 @@ FRAME_SIZE, PLANE_A, PLANE_B, PLANE_C, THRESHOLD, DEPTH, BARRIER and STEP
 are working registers. A write of 1 to COMMIT bit 0 copies all of them at once
 into the committed set, so a frame never takes BARRIER and STEP from
 different commits. A frame uses the committed set that was in place when its
-first beat arrived at the block. A commit in the cycles between that arrival
-and the acceptance of the beat may or may not apply to that frame. The reset
+first beat arrived at the block. A commit or a fabric reset in the cycles
+between that arrival and the acceptance of the beat may or may not apply to
+that frame. The reset
 values form the committed set after fab_rst_n.
 
 6.3 Status
@@ -304,7 +309,9 @@ affected. The frame number restarts from 0.
 A fabric reset returns the working registers, the committed set, FRAME_COUNT
 and STATUS to their reset values. The frame in progress keeps the register
 copy that it took. A register copy in progress at the fabric reset completes
-after the reset with the reset values. The pass-through stages have no reset,
+after the reset with the reset values. A status copy in flight at a pixel
+reset may be lost, and one in flight at a fabric reset lands after it. The
+pass-through stages have no reset,
 so a fabric reset neither clears nor stops the pass-through bus.
 
 8 Pass-through bus

@@ -128,14 +128,14 @@ For the core labeler, each non-core foreground pixel of the word then takes
 the label of one neighbour, chosen among the neighbour above, above left,
 above right and left, in that order of priority. Only neighbours whose label
 is not 0 are candidates. The candidate of greatest distance wins, and a tie
-goes to the earlier in that order. Labels of the row above are mapped to
-their roots after the word's merges. The left neighbour is the pixel just
-assigned, or for the first pixel of a word the previous word's last pixel
-with its label mapped through this word's merges. Where the winning
-candidate holds a provisional label (section 2.4), the pixel takes the first
-candidate with a provisional label in the order above instead. A pixel with
-no candidate may take the word's spare label, as section 2.4 describes, and
-otherwise keeps label 0.
+goes to the earlier in that order. Labels of the row above are mapped to their
+roots after the word's merges. The left neighbour is the pixel on the left,
+core or not, with the label that it outputs, or for the first pixel of a word
+the previous word's last pixel with its label mapped through this word's
+merges. Where the winning candidate holds a provisional label (section 2.4),
+the pixel takes the first candidate with a provisional label in the order
+above instead. A pixel with no candidate may take the word's spare label, as
+section 2.4 describes, and otherwise keeps label 0.
 
 The label stored for a pixel, and read back as its neighbour in the next
 row, is the label that it outputs.
@@ -147,35 +147,38 @@ The top rows of a parcel lie above its core, so no core label reaches them
 from above. The core labeler gives such pixels a provisional label, which
 spreads down and sideways like a split label until a core run touches it.
 
-Before its core runs are labelled, each word takes a spare label, which is
-the largest free label, provided that more than 12 labels are free at that
-point. The first non-core foreground pixel of the word that has no candidate
-takes the spare label, and later such pixels of the word keep label 0. The
-spare label is allocated, after the word's new core labels, only when a
+Before its core runs are labelled, each word takes a spare label, which is the
+largest free label, provided that more than 12 labels are free at that point.
+Otherwise its pixels without a candidate keep label 0, which does not raise
+the overflow flag. The first non-core foreground pixel of the word that has no
+candidate takes the spare label, and later such pixels of the word keep label
+0. The spare label is allocated, after the word's new core labels, only when a
 pixel takes it, and it is then a provisional root. Because the word has at
-most four new core labels, the spare never collides with them. Whether a
-pixel takes the spare depends only on which neighbours hold a label, so an
+most four new core labels, the spare never collides with them. Whether a pixel
+takes the spare depends only on which neighbours hold a label, so an
 implementation can decide it in the same step as the word's core labels.
 
 In step 2 of section 2.3, a pixel of the row above whose label is a
-provisional root counts as a neighbour of the first core run of the word, as
-a core pixel does, unless the pixel to its right holds another label or it
-is the last pixel of its word. Later runs of the word do not count it, so
-two cores never join through a provisional region. Neighbours that count
-and touch each other in the row above then always share a root, which lets
-the labeler look up each stretch of them once. A group that holds a
-provisional root is a core group from then on, and the other steps apply
-unchanged. The group takes the smallest of its roots and the others retire
-into it with the usual merge records. A core run of a later word or row no
-longer sees the label as provisional.
+provisional root counts as a neighbour of the first core run of the word, as a
+core pixel does, unless the pixel to its right holds another label or it is
+the first or last pixel of its word. Later runs of the word do not count it,
+so two cores never join through a provisional region. Neighbours that count
+and touch each other in the row above then always share a root, which lets the
+labeler look up each stretch of them once. A group that holds a provisional
+root is a core group from then on, and the other steps apply unchanged. The
+group takes the smallest of its roots and the others retire into it with the
+usual merge records. A core run of a later word or row no longer sees the
+label as provisional.
 
 A provisional root that closes without meeting a core is released like any
-root and gives its own descriptor. Its region has no core pixel. This is
-the case for a parcel without a core, for a parcel whose core lies beyond
-the band, and for a strip that a second provisional label cut off from the
-region that later met the core. Provisional regions can hold up to 51
-labels at once, which leaves 12 for new cores, so a frame with many regions
-without a core can raise the overflow flag where the base rule would not.
+root and gives its own descriptor. Its region has no core pixel. This is the
+case for a parcel without a core, for a parcel whose core lies beyond the
+band, for a strip that a second provisional label cut off from the region that
+later met the core, and for pixels whose provisional region no core joins
+under the rule above, even beside their own core. Provisional regions can hold
+up to 51 labels at once, which leaves 12 for new cores, so a frame with many
+regions without a core can raise the overflow flag where the base rule would
+not.
 
 2.5 Row end and release
 -----------------------
@@ -213,14 +216,15 @@ descriptor, and the merge records tell which labels form one region.
 2.7 Limit of the split rule
 ---------------------------
 
-A pixel is given to a core at or above its row, or to the first core that
-reaches its provisional region from below. A core that starts k rows lower is
-known only when row y + k + 9 has arrived, after the pixel's label has left,
-so a label that has spread along the top edge of a lower parcel from a
-parcel above keeps those pixels. Looking down exactly would hold nine more
-rows of labels and foreground state, about 64 kbit. The 15 macros have
-24,640 spare bits once the final revision's barrier ring is in place, and no
-spare port, so the look-down does not fit.
+A pixel is given to a core at or above its row, or to the core that first
+joins its provisional region under the rule of section 2.4. Other pixels stay
+in a region without a core, even beside their own core. A core that starts k
+rows lower is known only when row y + k + 9 has arrived, after the pixel's
+label has left, so a label that has spread along the top edge of a lower
+parcel from a parcel above keeps those pixels. Looking down exactly would hold
+nine more rows of labels and foreground state, about 64 kbit. The 15 macros
+have 24,640 spare bits once the final revision's barrier ring is in place, and
+no spare port, so the look-down does not fit.
 
 The reference model measures the rule on the sustained workload against an
 ideal assignment to the nearest core within the band, by chamfer distance
