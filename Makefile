@@ -186,8 +186,9 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j 4 --out $(BUILD)/signoff/coverage
 
 ci: lint model-test cases-check xcheck function mutants coverage check-floorplan early \
-    gds scan-sim equiv test-equiv check-layout check-ties test-layout test-power final-lint test-compare final-compare test-final \
-    test-reroute mutant-open-proofs test-mutant-open-proofs
+    gds scan-sim equiv test-equiv check-layout check-ties test-layout test-power \
+    final-lint final-function test-compare final-compare final-early final-checks \
+    mutant-open-proofs test-mutant-open-proofs
 
 # ----------------------------------------------------------------------------
 # Sign-off

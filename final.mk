@@ -19,7 +19,7 @@ export BASE_FLOW
 FINAL_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                       $(FINAL_SRC)/design.json)
 
-.PHONY: final-rtl final-lint final-function final-gds final-checks final-scan-sim final-equiv test-final test-reroute final-guard \
+.PHONY: final-rtl final-lint final-function final-early final-gds final-checks final-scan-sim final-equiv test-final test-reroute final-guard \
         final-synth final-floorplan final-scan final-pdn final-place final-cts final-route final-eco final-reroute final-merge \
         final-scan-sim-run final-equiv-run test-final-equiv test-final-equiv-run
 
@@ -58,6 +58,11 @@ final-function: final-rtl
 # the base's stage variables and scripts serve unchanged.
 final-gds: final-rtl pdn
 	$(FINAL_MAKE) FLOW_BUILD=$(FINAL_FLOW) RTL_FILES="$(FINAL_RTL_FILES)" final-merge
+
+# the sign-off command's early checks on the final revision's placed layout
+final-early: final-rtl pdn
+	$(FINAL_MAKE) FLOW_BUILD=$(FINAL_FLOW) RTL_FILES="$(FINAL_RTL_FILES)" final-place
+	signoff run $(FINAL_SIGNOFF_CONFIG) --early $(FINAL_FLOW)/place.def -j 4 --out $(BUILD)/signoff/final_early
 
 final-guard:
 	@[[ $$(realpath -m $(FLOW_BUILD)) != $$(realpath -m $(BASE_FLOW)) ]] || \
