@@ -253,6 +253,12 @@ specification's 122,880 cycles then allows g up to 29, which is within the 32
 cycles of row-end work that the hand-off sheet allows for a row. The
 sustained frame interval is measured by the testbench (figure frame_cycles).
 
+The framing flag of a frame waits in the input unit from the frame's last row
+slot until the splitter loads its frame-end record. The unit holds four such
+flags and holds off the next frame start while all four are waiting. At most
+two wait while the outputs are ready, and three with both outputs held off,
+so the limit does not slow the input.
+
 4 Internal streams
 ==================
 

@@ -53,6 +53,7 @@ module tps_splitter
   output logic         ds_last,
 
   // frame completion
+  output logic         frame_error_taken,
   output logic         frame_done,
   output logic [15:0]  frames_completed,
   output logic [2:0]   frame_flags
@@ -652,6 +653,8 @@ module tps_splitter
 
   assign output_free    = !ds_valid || ds_ready;
   assign frame_end_load = summary_take && rs_frame_last;
+
+  assign frame_error_taken = frame_end_load;
 
   always_comb begin
     case (phase)

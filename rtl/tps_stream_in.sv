@@ -20,8 +20,9 @@ module tps_stream_in (
   input  logic         cfg_done,
   input  tps_pkg::frame_cfg_t cfg,
 
-  // framing status
+  // framing flags, oldest frame first
   output logic         frame_error,
+  input  logic         frame_error_taken,
 
   // row slots
   output logic         sl_valid,
@@ -61,6 +62,7 @@ module tps_stream_in (
   logic [10:0] row;
   logic [6:0]  word;
   logic        frame_flag;
+  logic        error_full;
 
   // ==========================================================================
   // Frame copy
@@ -143,7 +145,7 @@ module tps_stream_in (
     state_next = state;
     case (state)
       IDLE: begin
-        if (hs_tvalid && hs_tuser && !hs_tready) begin
+        if (hs_tvalid && hs_tuser && !hs_tready && !error_full) begin
           state_next = COPY;
         end
       end
@@ -180,7 +182,6 @@ module tps_stream_in (
       word        <= '0;
       cfg_request <= 1'b0;
       frame_flag  <= 1'b0;
-      frame_error <= 1'b0;
     end else begin
       state       <= state_next;
       cfg_request <= state == IDLE && state_next == COPY;
@@ -200,11 +201,46 @@ module tps_stream_in (
 
       // error flag of the frame
       if (state == DRAIN && state_next == IDLE) begin
-        frame_error <= frame_flag;
-        frame_flag  <= 1'b0;
+        frame_flag <= 1'b0;
       end else if (discard || (state == FRAME && take && beat_fault)) begin
         frame_flag <= 1'b1;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Framing flags in flight
+  // ==========================================================================
+
+  // A frame's flag waits here from its last slot until the splitter loads
+  // the frame-end record, because frames that follow can leave this unit
+  // before that record. The next frame is held off while the queue is full.
+  localparam int ERROR_FRAMES = 4;
+
+  logic [ERROR_FRAMES-1:0] error_queue;
+  logic [2:0]              error_count;
+  logic                    error_push;
+  logic [1:0]              error_slot;
+
+  assign error_push  = state == DRAIN && state_next == IDLE;
+  assign error_slot  = 2'(frame_error_taken ? error_count - 3'd1 : error_count);
+  assign error_full  = error_count == 3'(ERROR_FRAMES);
+  assign frame_error = error_queue[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_queue <= '0;
+      error_count <= '0;
+    end else begin
+      if (frame_error_taken)
+        error_queue <= error_queue >> 1;
+      if (error_push)
+        error_queue[error_slot] <= frame_flag;
+
+      if (error_push && !frame_error_taken)
+        error_count <= error_count + 3'd1;
+      else if (frame_error_taken && !error_push)
+        error_count <= error_count - 3'd1;
     end
   end
 
@@ -271,6 +307,10 @@ module tps_stream_in (
     if (push) begin
       assert (!(skid_valid && !out_free))
         else $error("slot pushed into a full skid buffer");
+    end
+    if (frame_error_taken) begin
+      assert (error_count != '0)
+        else $error("frame-end record taken without a framing flag");
     end
   end
 
