@@ -62,8 +62,12 @@ module tps_splitter
   localparam int COUNT_BITS  = 11;
   localparam int COORD_BITS  = 10;
   localparam int AREA_BITS   = 20;
-  localparam int ENTRY_BITS  = AREA_BITS + 4 * COORD_BITS;
   localparam int QUEUE_DEPTH = 3;
+
+  // A table word holds the parent, the area, x_min, x_max and y_min. y_max
+  // is the row before the release in every case, so the descriptor takes it
+  // from the row of its records.
+  localparam int ENTRY_BITS  = LABEL_BITS + AREA_BITS + 3 * COORD_BITS;
 
   // Label L is held at index L - 1 of every set and table.
   typedef logic [LABELS-2:0] label_set_t;
@@ -227,7 +231,6 @@ module tps_splitter
   logic [COORD_BITS-1:0] merge_x_max  [LABELS-1];
   label_set_t            merge_new;
   logic [COORD_BITS-1:0] merge_row;
-  logic                  merge_frame_last;
 
   tps_clock_gate u_merge_gate (
     .clk         (clk),
@@ -242,11 +245,11 @@ module tps_splitter
     merge_x_max      <= row_x_max;
     merge_new        <= row_seen & ~allocated;
     merge_row        <= row_number;
-    merge_frame_last <= row_frame_last;
   end
 
-  // A row moves to the merge bank only after the records of the row before,
-  // so a label released there has sent its parent before it is taken again.
+  // A row moves to the merge bank only after the summary of the row before
+  // is taken, so the labels released there are no longer counted as
+  // allocated.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       allocated <= '0;
@@ -264,33 +267,43 @@ module tps_splitter
   end
 
   // ===========================================================================
-  // Table turn
+  // Table schedule
   // ===========================================================================
 
-  // The table alternates between the merge of row y and the records of row y.
-  // The last image row is followed by the records of row H, which has no merge.
-  typedef enum logic [1:0] {
-    TURN_MERGE,
-    TURN_ROW_END,
-    TURN_TWO_ROW_ENDS
-  } turn_t;
-
-  turn_t                 turn;
+  // The merge of a row shares the table port with the descriptor reads of
+  // that row and of the row before. Labels seen in a row and labels released
+  // at its end are disjoint. A label released at the end of row y and taken
+  // again in row y + 1 stays out of the merge until its descriptor has been
+  // read, so that its first write comes after that read.
   label_set_t            merge_pending;
+  label_set_t            merge_ready;
+  label_set_t            merge_choice;
   label_set_t            merge_pick;
   logic [LABEL_BITS-1:0] merge_label;
   logic                  merge_pop;
+  logic                  merge_busy;
   logic                  merge_done;
+  logic [1:0]            summaries_due;
+  label_set_t            descriptors_owed;
 
-  logic                  request_valid;
-  logic                  access_valid;
-  logic                  entry_valid;
+  logic                  descriptor_pop;
+  logic                  table_write;
+  logic                  port_free;
+  logic                  merge_request_valid;
+  logic                  merge_access_valid;
+  logic                  merge_write_valid;
 
-  assign merge_pick  = lowest_label(merge_pending);
-  assign merge_label = label_index(merge_pick);
-  assign merge_pop   = turn == TURN_MERGE && merge_full && merge_pending != '0 && !request_valid;
-  assign merge_done  = turn == TURN_MERGE && merge_full && merge_pending == '0 &&
-                       !request_valid && !access_valid && !entry_valid;
+  // A label new to the table is written without a read, so it may enter the
+  // merge in a cycle whose port is taken. Reads never share a cycle with a
+  // write, and the descriptor reads go before the merge reads.
+  assign port_free    = !table_write && !descriptor_pop;
+  assign merge_ready  = merge_pending & ~descriptors_owed;
+  assign merge_choice = port_free ? merge_ready : merge_ready & merge_new;
+  assign merge_pick   = lowest_label(merge_choice);
+  assign merge_label  = label_index(merge_pick);
+  assign merge_pop    = merge_full && merge_choice != '0;
+  assign merge_busy   = merge_request_valid || merge_access_valid || merge_write_valid;
+  assign merge_done   = merge_full && merge_pending == '0 && !merge_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -307,76 +320,85 @@ module tps_splitter
     end
   end
 
+  // summaries owed to the merge bank's row, and to row H after the last row
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn <= TURN_MERGE;
-    end else if (merge_done) begin
-      turn <= merge_frame_last ? TURN_TWO_ROW_ENDS : TURN_ROW_END;
+      summaries_due <= '0;
+    end else if (bank_copy) begin
+      summaries_due <= row_frame_last ? 2'd2 : 2'd1;
     end else if (summary_take) begin
-      turn <= (turn == TURN_TWO_ROW_ENDS) ? TURN_ROW_END : TURN_MERGE;
+      summaries_due <= summaries_due - 2'd1;
     end
   end
 
-  assign merge_free = !merge_full && turn == TURN_MERGE;
+  assign merge_free = !merge_full && summaries_due == '0;
 
   // ===========================================================================
   // Region table
   // ===========================================================================
 
-  logic                  descriptor_pop;
   logic [LABEL_BITS-1:0] descriptor_label;
   logic                  table_read;
-  logic                  table_write;
   logic [LABEL_BITS-1:0] table_read_label;
 
-  logic                  request_descriptor;
-  logic                  request_new;
-  logic [LABEL_BITS-1:0] request_label;
-  logic                  access_descriptor;
-  logic                  access_new;
-  logic [LABEL_BITS-1:0] access_label;
-  logic                  entry_descriptor;
-  logic                  entry_new;
-  logic [LABEL_BITS-1:0] entry_label;
+  logic                  merge_request_new;
+  logic [LABEL_BITS-1:0] merge_request_label;
+  logic                  merge_access_new;
+  logic [LABEL_BITS-1:0] merge_access_label;
+  logic                  merge_write_new;
+  logic [LABEL_BITS-1:0] merge_write_label;
+
+  logic                  read_request_valid;
+  logic [LABEL_BITS-1:0] read_request_label;
+  logic                  read_access_valid;
+  logic [LABEL_BITS-1:0] read_access_label;
+  logic                  read_entry_valid;
+  logic [LABEL_BITS-1:0] read_entry_label;
 
   logic                  ram_enable;
   logic                  ram_write;
   logic [LABEL_BITS-1:0] ram_address;
   logic [63:0]           ram_wdata;
   // verilator lint_off UNUSEDSIGNAL
-  // The top four bits of every table word are written as zero.
+  // The top eight bits of every table word are written as zero.
   logic [63:0]           ram_rdata;
   // verilator lint_on UNUSEDSIGNAL
   logic [ENTRY_BITS-1:0] region_entry;
   logic [63:0]           merged_entry;
 
-  assign table_read       = merge_pop || descriptor_pop;
-  assign table_read_label = merge_pop ? merge_label : descriptor_label;
-  assign table_write      = entry_valid && !entry_descriptor;
+  assign table_read       = descriptor_pop || (merge_pop && port_free);
+  assign table_read_label = descriptor_pop ? descriptor_label : merge_label;
+  assign table_write      = merge_write_valid;
 
-  // read pipeline
+  // merge and descriptor pipelines, three stages each
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_valid <= 1'b0;
-      access_valid  <= 1'b0;
-      entry_valid   <= 1'b0;
+      merge_request_valid <= 1'b0;
+      merge_access_valid  <= 1'b0;
+      merge_write_valid   <= 1'b0;
+      read_request_valid  <= 1'b0;
+      read_access_valid   <= 1'b0;
+      read_entry_valid    <= 1'b0;
     end else begin
-      request_valid <= table_read;
-      access_valid  <= request_valid;
-      entry_valid   <= access_valid;
+      merge_request_valid <= merge_pop;
+      merge_access_valid  <= merge_request_valid;
+      merge_write_valid   <= merge_access_valid;
+      read_request_valid  <= descriptor_pop;
+      read_access_valid   <= read_request_valid;
+      read_entry_valid    <= read_access_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    request_label      <= table_read_label;
-    request_descriptor <= descriptor_pop;
-    request_new        <= (merge_pick & merge_new) != '0;
-    access_label       <= request_label;
-    access_descriptor  <= request_descriptor;
-    access_new         <= request_new;
-    entry_label        <= access_label;
-    entry_descriptor   <= access_descriptor;
-    entry_new          <= access_new;
+    merge_request_label <= merge_label;
+    merge_request_new   <= (merge_pick & merge_new) != '0;
+    merge_access_label  <= merge_request_label;
+    merge_access_new    <= merge_request_new;
+    merge_write_label   <= merge_access_label;
+    merge_write_new     <= merge_access_new;
+    read_request_label  <= descriptor_label;
+    read_access_label   <= read_request_label;
+    read_entry_label    <= read_access_label;
   end
 
   // macro inputs, all from flops
@@ -392,7 +414,7 @@ module tps_splitter
 
   always_ff @(posedge clk) begin
     if (table_write) begin
-      ram_address <= entry_label;
+      ram_address <= merge_write_label;
       ram_wdata   <= merged_entry;
     end else if (table_read) begin
       ram_address <= table_read_label;
@@ -420,6 +442,7 @@ module tps_splitter
   // ===========================================================================
 
   logic [COUNT_BITS-1:0] part_count;
+  logic [LABEL_BITS-1:0] part_parent;
   logic [COORD_BITS-1:0] part_x_min;
   logic [COORD_BITS-1:0] part_x_max;
   logic [AREA_BITS-1:0]  old_area;
@@ -428,32 +451,33 @@ module tps_splitter
   logic [COORD_BITS-1:0] old_y_min;
 
   always_ff @(posedge clk) begin
-    if (access_valid && !access_descriptor) begin
+    if (merge_access_valid) begin
       for (int label = 1; label < LABELS; label++) begin
-        if (access_label == LABEL_BITS'(label)) begin
-          part_count <= merge_count[label - 1];
-          part_x_min <= merge_x_min[label - 1];
-          part_x_max <= merge_x_max[label - 1];
+        if (merge_access_label == LABEL_BITS'(label)) begin
+          part_count  <= merge_count[label - 1];
+          part_parent <= region_parent[label - 1];
+          part_x_min  <= merge_x_min[label - 1];
+          part_x_max  <= merge_x_max[label - 1];
         end
       end
     end
   end
 
-  assign old_area  = region_entry[59:40];
-  assign old_x_min = region_entry[39:30];
-  assign old_x_max = region_entry[29:20];
-  assign old_y_min = region_entry[19:10];
+  assign old_area  = region_entry[49:30];
+  assign old_x_min = region_entry[29:20];
+  assign old_x_max = region_entry[19:10];
+  assign old_y_min = region_entry[9:0];
 
   always_comb begin
-    if (entry_new) begin
-      merged_entry = {4'd0, AREA_BITS'(part_count), part_x_min, part_x_max, merge_row, merge_row};
+    if (merge_write_new) begin
+      merged_entry = {8'd0, part_parent, AREA_BITS'(part_count), part_x_min, part_x_max, merge_row};
     end else begin
-      merged_entry = {4'd0,
+      merged_entry = {8'd0,
+                      part_parent,
                       old_area + AREA_BITS'(part_count),
                       (part_x_min < old_x_min) ? part_x_min : old_x_min,
                       (part_x_max > old_x_max) ? part_x_max : old_x_max,
-                      old_y_min,
-                      merge_row};
+                      old_y_min};
     end
   end
 
@@ -470,8 +494,11 @@ module tps_splitter
   } phase_t;
 
   logic                  summary_active;
+  logic                  summary_held;
   logic                  summary_start;
   logic                  summary_finish;
+  logic                  walk_end;
+  logic [COORD_BITS-1:0] walk_row;
   phase_t                phase;
   phase_t                start_phase;
   phase_t                next_phase;
@@ -519,20 +546,29 @@ module tps_splitter
   assign walk_rest  = walk & ~walk_pick;
   assign walk_label = label_index(walk_pick);
 
-  assign summary_start  = rs_valid && !summary_active && turn != TURN_MERGE;
-  assign record_step    = summary_active && phase < PHASE_DESCRIPTOR && output_free;
-  assign descriptor_pop = summary_active && phase == PHASE_DESCRIPTOR &&
-                          descriptors_pending != 2'd3;
+  assign summary_start    = rs_valid && !summary_active && summaries_due != '0 &&
+                            !(rs_frame_last && merge_full);
+  assign record_step      = summary_active && phase < PHASE_DESCRIPTOR && output_free;
+  assign descriptor_pop   = summary_active && phase == PHASE_DESCRIPTOR &&
+                            descriptors_pending != 2'd3 && !table_write;
   assign descriptor_label = walk_label;
+  assign descriptors_owed = (summary_active && phase == PHASE_DESCRIPTOR) ? walk : '0;
 
-  // The frame-end record is loaded in the cycle that takes the summary, so
-  // the output register must be empty by then.
-  assign summary_finish = summary_active && phase == PHASE_DONE && !summary_take &&
-                          descriptors_pending == '0 && (!rs_frame_last || output_free);
+  // A summary is taken once its merge and end records are out, and the
+  // descriptors then go on from the walk alone, which lets the labelers end
+  // the next row. The frame-end record is loaded in the cycle that takes the
+  // summary of row H, after every descriptor, so the output register must be
+  // empty by then.
+  assign summary_finish = summary_held && !summary_take &&
+                          (rs_frame_last ? phase == PHASE_DONE && descriptors_pending == '0 && output_free
+                                         : phase >= PHASE_DESCRIPTOR);
+  assign walk_end       = summary_active && !summary_held && phase == PHASE_DONE &&
+                          descriptors_pending == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       summary_active <= 1'b0;
+      summary_held   <= 1'b0;
       summary_take   <= 1'b0;
       phase          <= PHASE_DONE;
       walk           <= '0;
@@ -541,10 +577,14 @@ module tps_splitter
 
       if (summary_start) begin
         summary_active <= 1'b1;
+        summary_held   <= 1'b1;
         phase          <= start_phase;
         walk           <= start_set;
-      end else if (summary_take) begin
-        summary_active <= 1'b0;
+      end else begin
+        if (summary_take)
+          summary_held <= 1'b0;
+        if (walk_end)
+          summary_active <= 1'b0;
       end
 
       if (record_step || descriptor_pop) begin
@@ -556,6 +596,11 @@ module tps_splitter
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (summary_start)
+      walk_row <= rs_row[COORD_BITS-1:0];
   end
 
   assign rs_ready = summary_take;
@@ -574,9 +619,8 @@ module tps_splitter
   logic                  box_next;
   logic [LABEL_BITS-1:0] head_label;
   logic [ENTRY_BITS-1:0] head_entry;
-  logic [LABEL_BITS-1:0] head_parent;
 
-  assign queue_push = entry_valid && entry_descriptor;
+  assign queue_push = read_entry_valid;
   assign queue_beat = queue_count != '0 && output_free;
   assign queue_pop  = queue_beat && box_next;
 
@@ -589,13 +633,6 @@ module tps_splitter
         head_entry = queue_entry[slot];
       end
     end
-  end
-
-  always_comb begin
-    head_parent = '0;
-    for (int label = 1; label < LABELS; label++)
-      if (head_label == LABEL_BITS'(label))
-        head_parent = region_parent[label - 1];
   end
 
   function automatic logic [1:0] queue_next(input logic [1:0] position);
@@ -633,7 +670,7 @@ module tps_splitter
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue_label[queue_tail] <= entry_label;
+      queue_label[queue_tail] <= read_entry_label;
       queue_entry[queue_tail] <= region_entry;
     end
   end
@@ -674,8 +711,8 @@ module tps_splitter
   end
 
   assign record_beat    = {record_type, walk_label, record_root, rs_row[COORD_BITS-1:0], 38'd0};
-  assign region_beat    = {4'd1, head_label, head_parent, head_entry[59:40], 28'd0};
-  assign box_beat       = {4'd2, head_entry[39:0], 20'd0};
+  assign region_beat    = {4'd1, head_label, head_entry[55:50], head_entry[49:30], 28'd0};
+  assign box_beat       = {4'd2, head_entry[29:0], walk_row - COORD_BITS'(1), 20'd0};
   assign frame_end_beat = {4'd15, frame_number, frame_error, fg_overflow, split_overflow, 41'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -719,5 +756,26 @@ module tps_splitter
   end
 
   assign frames_completed = frame_number;
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+  // Each summary belongs to the row in the merge bank. A descriptor read
+  // may only meet a merge that takes its label again, and that merge must
+  // not have started on it.
+  always_ff @(posedge clk) begin
+    if (summary_start) begin
+      assert (rs_row[COORD_BITS-1:0] == merge_row + COORD_BITS'(rs_frame_last))
+        else $error("summary of row %0d with row %0d in the merge bank", rs_row, merge_row);
+    end
+    if (descriptor_pop) begin
+      assert ((merge_pending & walk_pick & ~merge_new) == '0 &&
+              !(merge_request_valid && merge_request_label == descriptor_label) &&
+              !(merge_access_valid && merge_access_label == descriptor_label) &&
+              !(merge_write_valid && merge_write_label == descriptor_label))
+        else $error("descriptor read of label %0d during its merge", descriptor_label);
+    end
+  end
 
 endmodule
