@@ -250,8 +250,15 @@ cycles at the end of a row, and the gaps of the units overlap, so the row
 period is 128 + g cycles, where g is the largest gap. The flush adds ten row
 periods, so a 1,024 x 768 frame takes (768 + 10) x (128 + g) cycles. The
 specification's 122,880 cycles then allows g up to 29, which is within the 32
-cycles of row-end work that the hand-off sheet allows for a row. The
-sustained frame interval is measured by the testbench (figure frame_cycles).
+cycles of row-end work that the hand-off sheet allows for a row. The distance
+unit's gap of four cycles is the largest (section 4.1), so the row period is
+132 cycles and a frame takes 102,696 cycles.
+
+The splitter's row-end work overlaps the next row and fits the row period on
+average for any frame (section 4.2). A label-heavy row can still hold the
+labelers for part of a row, and the heaviest frame found takes 109,956
+cycles. The sustained frame interval is measured by the testbench (figure
+frame_cycles).
 
 The framing flag of a frame waits in the input unit from the frame's last row
 slot until the splitter loads its frame-end record. The unit holds four such
@@ -340,22 +347,71 @@ and their gaps overlap with the distance unit's.
 
 The label memory holds the row above at addresses 0 to 127. Port a reads the
 word ahead of the one being labelled, and port b writes the labelled word.
-The region table takes one read and one write for each split label seen in a
-row, during the next row, and one read for each released label.
+The region table is given in section 4.2.
 
 4.2 Region table schedule
 -------------------------
 
 The splitter adds up each row's statistics per label in flip-flops. At the
-row end the row's sums are copied into a merge bank, and the merge bank is
-written into the table one label every two cycles (a read, then a write,
-or a write alone for a label seen for the first time). The row-end records
-then read the table once for every released label. The table alternates
-strictly between the merge of row y and the records of row y. A merge of k
-labels takes 2k + 3 cycles, and the records take one cycle a beat plus about
-6. The worst row, with 63 labels seen and then all 63 released, needs 129
-cycles for the merge and 132 for 126 descriptor beats, so it stalls the next
-row by about 130 cycles. A row with a few dozen labels does not stall.
+row end the row's sums are copied into a merge bank, which is written into
+the region table during the next row. A label that the table already holds
+takes a read and then a write, and a label new to the table takes the write
+alone. A table word holds the label's parent, area, x_min, x_max and y_min.
+y_max is the row before the release, so the descriptor takes it from the row
+of its records.
+
+The row-end summary of row y reaches the splitter after the last word of row
+y. The splitter sends the merge and end records of the summary first, one
+beat a cycle, and then hands the summary back to the labelers, which can then
+end row y + 1. The descriptors of row y follow from the splitter's own copy
+of the released labels, with one table read for each, while the words of row
+y + 1 arrive. The records of row y + 1 start after the last descriptor beat of
+row y. The summary of row H is handed back only after its descriptors, in
+the cycle that loads the frame-end record.
+
+Row y + 1 enters the merge bank once the merge of row y is done and the
+summary of row y has been handed back. The merge and the descriptor reads
+share the single port under the rules below.
+
+* Labels seen in a row and labels released at its end are disjoint, so the
+  merge of row y never meets a descriptor of row y.
+* A label released at the end of row y and seen again in row y + 1 is new to
+  the table. It is kept out of the merge of row y + 1 until its descriptor of
+  row y has been read, so its first write follows that read.
+* The merge of row y - 1 is done before the summary of row y starts, so every
+  descriptor reads the merge of its label's last row.
+* No read shares a cycle with a write, and a descriptor read goes before a
+  merge read. A new label may enter the merge in a cycle whose port is taken.
+
+Both resources fit the row period on average. For row y + 1, with k labels
+seen, h of them held by the table, and r labels released at the end of row
+y, the table takes k + h + r accesses. The held labels and the released
+labels are both in use at the end of row y, so h + r <= 63 and the row needs
+at most 126 accesses against 132 cycles. On the descriptor output, a split
+label gives at most three beats (a type 3 record and a two-beat descriptor)
+and a foreground label one (type 4 or 5). A label is released at the end of
+the row after its allocation at the earliest, so a label number serves at
+most once in two rows, and two rows carry at most 4 x 63 = 252 beats against
+264 cycles.
+
+The worst case is a row that releases many labels which the next row takes
+again at once, because each of them waits for its old descriptor, and the
+descriptors leave at one label every two cycles. The heaviest frame found
+has three combs of 62 teeth side by side, and one comb's teeth join in every
+second row while the next comb's teeth take the released labels in the row
+after. Every second row then carries 243 beats of records. The frames below
+were measured two at a time, back to back, with both outputs ready.
+
+=============================================  ===============  ============
+Frame (1,024 x 768)                            Cycles between   Cycles a row
+                                               first beats      slot
+=============================================  ===============  ============
+workload case                                  102,699          132.0
+seven-pixel blocks of both checkerboards,      102,699          132.0
+solid and empty, label pools run dry
+three combs of 61 teeth                        108,046          138.9
+three combs of 62 teeth                        109,956          141.3
+=============================================  ===============  ============
 
 5 Memory budget
 ===============
@@ -372,8 +428,8 @@ Line buffer, 6 x 2P 256x32       rows y - 1 and y - 2 of r, 96 bits     6 R, 3 W
 Band, 5 x 1P 256x48              masks of ten rows, one distance row    2 R, 1 W,    5
                                                                         1 R, 1 W
 Label memory, 3 x 2P 256x32      row above, 48 bits a labeler           3 R, 3 W     6
-Region table, 1P 64x64           area and box of each split label       2 per label  1
-                                                                        and row
+Region table, 1P 64x64           parent, area and box of each split     2 per label  1
+                                 label                                  and row
 ===============================  =====================================  ===========  =========
 
 The line buffer uses addresses 0 to 127 of each macro and 9 of its 12 port
@@ -381,10 +437,7 @@ accesses. Its upper halves (12,288 bits in each group of three macros) and
 the three free accesses are reserved for the barrier ring of the final
 revision, which needs 12 rows of 1,024 bits. The band and the label memory
 are fully used, so the splitter keeps no row memory of its own. The region
-table takes one read and one write for each label seen in a row, during the
-next row, and one read for each released label. A row with 63 labels needs
-126 accesses against at least 128 cycles. A row that needs more stalls the
-pipeline.
+table needs at most 126 accesses a row (section 4.2).
 
 The spare capacity left once the final revision's barrier ring is in place
 is given below, in bits at addresses that no access uses and in port accesses
