@@ -174,6 +174,26 @@ def blob_band(scene, y0, pitch=6, size=4, offset=0, level=400):
         scene.box(x0, y0, size, size, level)
 
 
+def hashed_blocks(scene, block, shares=(64, 64, 64), level=1500, floor=50):
+    """Blocks of block pixels along each row, drawn from a hash of column and row.
+
+    The top byte of a multiplicative hash of the block's column and its row,
+    with each product taken modulo 2^32, picks the block's content: the even
+    checkerboard, the odd checkerboard or solid, with the given shares of 256,
+    and empty for the rest.
+    """
+    y, x = np.mgrid[0:scene.height, 0:scene.width].astype(np.uint64)
+    mask = np.uint64(0xFFFFFFFF)
+    column = ((x // np.uint64(block)) * np.uint64(73856093)) & mask
+    row = (y * np.uint64(19349663)) & mask
+    draw = ((((column ^ row) * np.uint64(2654435761)) & mask) >> np.uint64(24)).astype(np.int64)
+    even, odd, solid = np.cumsum(shares)
+    parity = ((x + y) % np.uint64(2)).astype(np.int64)
+    on = (((draw < even) & (parity == 0)) | ((draw >= even) & (draw < odd) & (parity == 1))
+          | ((draw >= odd) & (draw < solid)))
+    scene.parcels = np.where(on, level, floor).astype(np.int64)
+
+
 def comb(scene, y0, teeth_rows, spine_rows, offset=0, level=600):
     for x0 in range(2 + offset, scene.width - 6, 6):
         scene.box(x0, y0, 4, teeth_rows, level)
@@ -427,6 +447,20 @@ def case_spares():
     return case
 
 
+def case_worst():
+    case = Case("worst", 1017)
+
+    # The checkerboards survive the median filter and break into many small
+    # regions that merge from row to row. Blocks of 18 pixels with these
+    # shares gave the longest frame interval in a search of about 280 draws
+    # of block width and shares.
+    for _ in range(2):
+        scene = Scene(1024, 768, noise=0)
+        hashed_blocks(scene, 18, shares=(33, 112, 60))
+        case.frame(scene, threshold=200, depth=0, registers=case.frames == 0)
+    return case
+
+
 def case_minimum():
     case = Case("minimum", 1011)
     for width, height in ((16, 1), (16, 3), (1024, 1)):
@@ -439,7 +473,7 @@ def case_minimum():
 CASES = [case_workload, case_single, case_b2b, case_neck, case_recycle,
          case_regions, case_overflow, case_rowend, case_framing, case_dented,
          case_minimum, case_tangle, case_lanes, case_reuse, case_freecount,
-         case_spares]
+         case_spares, case_worst]
 
 
 def main():
