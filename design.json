@@ -63,6 +63,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=worst",
       "+test=single",
       "+test=b2b",
       "+test=stalls",
@@ -70,7 +71,6 @@
       "+test=reset_fab +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=regions",
-      "+test=overflow",
       "+test=rowend",
       "+test=review",
       "+test=registers"

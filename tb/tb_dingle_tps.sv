@@ -1040,10 +1040,12 @@ module tb_dingle_tps;
   // Runs
   // ==========================================================================
 
-  task automatic test_workload();
+  // Two full frames back to back with both outputs always ready. The figure
+  // is the interval between the acceptance of their first beats.
+  task automatic test_frame_pair(string name, string figure);
     int interval;
     int latency;
-    load_case("workload");
+    load_case(name);
     case_start();
     case_wait();
     for (int frame = 0; frame < ds_frames_done && frame < FRAMES; frame++) begin
@@ -1055,9 +1057,9 @@ module tb_dingle_tps;
         fail($sformatf("frame %0d took %0d cycles, limit %0d", frame, latency, LATENCY_LIMIT));
     end
     if (hs_starts_accepted < 2)
-      fail("the workload needs two frames");
+      fail($sformatf("the %s case needs two frames", name));
     interval = hs_accept_cycle[1] - hs_accept_cycle[0];
-    $display("FIGURE frame_cycles %0d", interval);
+    $display("FIGURE %s %0d", figure, interval);
     case_finish();
   endtask
 
@@ -1962,15 +1964,18 @@ module tb_dingle_tps;
     power_up();
 
     case (test_name)
-      "workload":  test_workload();
+      "workload":  test_frame_pair("workload", "frame_cycles");
+      "worst":     test_frame_pair("worst", "frame_cycles_worst");
       "single":    run_case("single");
       "b2b":       run_case("b2b");
       "stalls":    test_stalls();
       "reset_pix": test_reset_pix();
       "reset_fab": test_reset_fab();
       "reset_both": test_reset_both();
-      "regions":   run_case("regions");
-      "overflow":  run_case("overflow");
+      "regions": begin
+        run_case("regions");
+        run_case("overflow");
+      end
       "rowend": begin
         run_case("rowend");
         run_case("tangle");
