@@ -447,6 +447,60 @@ def case_spares():
     return case
 
 
+def case_framing_held():
+    case = Case("framing_held", 1018)
+
+    # Six frames of 32 x 2, the last with hs_tlast on beat 2 of row 0. The
+    # testbench holds ds_tready low at first, so that every frame leaves the
+    # input before its frame-end record is sent.
+    for number in range(6):
+        scene = Scene(32, 2, noise=0)
+        scene.box(3, 0, 23, 2, 800)
+        beats = case.frame(scene, threshold=200, depth=0, registers=number == 0)
+        if number == 5:
+            beats[2][1] = 1
+    return case
+
+
+def case_framing_next():
+    case = Case("framing_next", 1019)
+
+    # A wrong hs_tlast on beat 265 (row 11, beat 12). A frame of 16 x 2
+    # follows at once and leaves the input while the first frame's records
+    # still wait behind the label stream, which the testbench stalls.
+    scene = Scene(184, 18, noise=0)
+    scene.box(10, 2, 141, 14, 900)
+    beats = case.frame(scene, threshold=200, depth=8)
+    beats[11 * 23 + 12][1] = 1
+    case.frame(Scene(16, 2, noise=0), registers=False)
+    case.entries.append((1, model.ADDR_FRAME_SIZE, (2 << 16) | 16))
+    return case
+
+
+def case_framing_queue():
+    case = Case("framing_queue", 1020)
+
+    # Twelve frames of 32 x 2 with framing errors of every kind in a pattern
+    # that holds clean and faulty neighbours and runs of both: a wrong
+    # hs_tlast, a missing hs_tlast, hs_tuser inside the frame and dropped
+    # beats ahead of the frame, which count for the frame that follows.
+    faults = ["", "tlast", "tlast", "", "missing", "", "", "tuser", "dropped", "dropped",
+              "", "tlast"]
+    for number, fault in enumerate(faults):
+        if fault == "dropped":
+            case.beats += [[0, 0, 0x0123], [0, 1, 0x4567]]
+        scene = Scene(32, 2, noise=0)
+        scene.box(2 + number, 0, 20, 2, 800)
+        beats = case.frame(scene, threshold=200, depth=0, registers=number == 0)
+        if fault == "tlast":
+            beats[1 + number % 2][1] = 1
+        elif fault == "missing":
+            beats[3][1] = 0
+        elif fault == "tuser":
+            beats[5][0] = 1
+    return case
+
+
 def case_worst():
     case = Case("worst", 1017)
 
@@ -473,7 +527,8 @@ def case_minimum():
 CASES = [case_workload, case_single, case_b2b, case_neck, case_recycle,
          case_regions, case_overflow, case_rowend, case_framing, case_dented,
          case_minimum, case_tangle, case_lanes, case_reuse, case_freecount,
-         case_spares, case_worst]
+         case_spares, case_worst, case_framing_held, case_framing_next,
+         case_framing_queue]
 
 
 def main():
