@@ -1100,6 +1100,31 @@ module tb_dingle_tps;
     hs_gap_percent   = 0;
     test_pause_in_next_frame();
     test_row_handover();
+    test_framing_order();
+  endtask
+
+  // Frame-end records that wait behind later frames, with ds held low from
+  // the start of the case or with the label stream stalled, must still
+  // carry the framing flag of their own frame.
+  task automatic test_framing_order();
+    string names [2] = '{"framing_held", "framing_queue"};
+    foreach (names[index]) begin
+      load_case(names[index]);
+      $display("%t: ds held low for 6,000 cycles", $realtime);
+      ds_block = 1'b1;
+      case_start();
+      repeat (6000) @(negedge pix_clk);
+      ds_block = 1'b0;
+      note_progress();
+      case_finish();
+    end
+
+    load_case("framing_next");
+    $display("%t: ls ready in half of the cycles", $realtime);
+    ls_stall_percent = 50;
+    case_start();
+    case_finish();
+    ls_stall_percent = 0;
   endtask
 
   // The label stream stops for 200 cycles a few beats before the last beat
