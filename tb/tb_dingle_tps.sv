@@ -19,6 +19,7 @@ module tb_dingle_tps;
   localparam int  QUEUE          = 256;
   localparam int  GRACE_CYCLES   = 2000;
   localparam int  LATENCY_LIMIT  = 232500;
+  localparam int  INTERVAL_LIMIT = 122880;
   localparam real WATCHDOG_NS    = 250000.0;
   localparam real RUN_LIMIT_NS   = 30.0e6;
   localparam real FAB_PERIOD     = 10.0;
@@ -1041,7 +1042,8 @@ module tb_dingle_tps;
   // ==========================================================================
 
   // Two full frames back to back with both outputs always ready. The figure
-  // is the interval between the acceptance of their first beats.
+  // is the interval between the acceptance of their first beats, and it is
+  // judged only after every beat has been compared.
   task automatic test_frame_pair(string name, string figure);
     int interval;
     int latency;
@@ -1061,6 +1063,8 @@ module tb_dingle_tps;
     interval = hs_accept_cycle[1] - hs_accept_cycle[0];
     $display("FIGURE %s %0d", figure, interval);
     case_finish();
+    if (interval > INTERVAL_LIMIT)
+      fail($sformatf("first beats taken %0d cycles apart, limit %0d", interval, INTERVAL_LIMIT));
   endtask
 
   task automatic test_stalls();
