@@ -272,13 +272,15 @@ class Labeler:
         self.labels_above = labels_above
         self.mask_above = mask_above
 
-        # neighbours of the row above that touch share a root, so a stretch
-        # of them can be looked up through its first pixel
+        # Neighbours of the row above that count and touch share a root, so
+        # a stretch of them can be looked up through its first pixel. The
+        # exception is a provisional pixel right of a core pixel, which only
+        # a barrier pixel can hold, and which starts a stretch of its own.
         if labels_above is not None and self.rule is not None and self.rule.edge_rule:
             counted = [label != 0 and (mask_above[x] or self.counts_provisional(x, label))
                        for x, label in enumerate(labels_above)]
             for x in range(len(labels_above) - 1):
-                if counted[x] and counted[x + 1]:
+                if counted[x] and counted[x + 1] and not (mask_above[x] and not mask_above[x + 1]):
                     assert self.table[labels_above[x]] == self.table[labels_above[x + 1]], \
                         "stretch with two roots at x = %d" % x
 
