@@ -159,16 +159,22 @@ takes the spare depends only on which neighbours hold a label, so an
 implementation can decide it in the same step as the word's core labels.
 
 In step 2 of section 2.3, a pixel of the row above whose label is a
-provisional root counts as a neighbour of the first core run of the word, as a
-core pixel does, unless the pixel to its right holds another label or it is
-the first or last pixel of its word. Later runs of the word do not count it,
-so two cores never join through a provisional region. Neighbours that count
-and touch each other in the row above then always share a root, which lets the
-labeler look up each stretch of them once. A group that holds a provisional
-root is a core group from then on, and the other steps apply unchanged. The
-group takes the smallest of its roots and the others retire into it with the
-usual merge records. A core run of a later word or row no longer sees the
-label as provisional.
+provisional root counts as a neighbour of the first core run of the word, as
+a core pixel does, unless the pixel to its right holds another label or it
+is the first or last pixel of its word. Later runs of the word do not count
+it, so two cores never join through a provisional region. A group that holds
+a provisional root is a core group from then on, and the other steps apply
+unchanged. The group takes the smallest of its roots and the others retire
+into it with the usual merge records. A core run of a later word or row no
+longer sees the label as provisional.
+
+Neighbours that count and touch each other in the row above share a root,
+except where a provisional pixel stands right of a core pixel. In the base
+revision this never happens, because a core neighbour always wins the
+assignment over a provisional one. In the final revision a barrier pixel
+can hold a provisional label there (section 9.2). The labeler looks up each
+stretch of counted neighbours once, through its first pixel, and a
+provisional pixel right of a core pixel starts a stretch of its own.
 
 A provisional root that closes without meeting a core is released like any
 root and gives its own descriptor. Its region has no core pixel. This is the
@@ -687,13 +693,15 @@ Core pixel (101, 51) of the core on the right touches it in the row above,
 and only its barrier bit keeps the two labels apart.
 
 A provisional label (section 2.4) can spread across a barrier, because a
-barrier pixel takes a label like any other non-core pixel. It joins only the
-core group that reaches it first and is a core label from then on, so it
-never joins the cores on both sides of a barrier. The pixels on the far side
-that it holds above their own core stay with the first core, as section 2.7
-describes. The reference model checks on barrier columns at every offset in
-a word, and on random barrier masks, that no region holds two core
-components.
+barrier pixel takes a label like any other non-core pixel. Its distance can
+exceed DEPTH, so its provisional label can also win over a core neighbour on
+its left, and the next row then sees a provisional pixel right of a core
+pixel of another root. The label joins only the core group that reaches it
+first and is a core label from then on, so it never joins the cores on both
+sides of a barrier. The pixels on the far side that it holds above their own
+core stay with the first core, as section 2.7 describes. The reference model
+checks on barrier columns at every offset in a word, and on random barrier
+masks, that no region holds two core components.
 
 9.3 Barrier count
 -----------------
