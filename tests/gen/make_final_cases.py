@@ -5,7 +5,10 @@
 
 import argparse
 import os
+import random
 import sys
+
+import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import make_cases  # noqa: E402
@@ -122,7 +125,75 @@ def case_barrier_count():
     return case
 
 
-CASES = [case_barrier_wall, case_barrier_edges, case_barrier_commit, case_barrier_count]
+def height_scene(rows, plane=(0, 0, 0)):
+    """A scene whose heights on the bus are exactly rows, whatever the plane."""
+    heights = np.array(rows, dtype=np.int64)
+    scene = Scene(heights.shape[1], heights.shape[0], plane=plane, noise=0)
+    a, b, c = plane
+    y, x = np.mgrid[0:scene.height, 0:scene.width]
+    scene.parcels = heights - (c + (a * x + b * y) // 1024)
+    return scene
+
+
+def noise_frame(rng, width, height):
+    """Uniform random heights, with random settings."""
+    rows = [[rng.randint(0, 4095) for _ in range(width)] for _ in range(height)]
+    settings = dict(threshold=rng.randint(50, 1500), depth=rng.randint(0, 4), step=rng.randint(50, 800))
+    return height_scene(rows), settings
+
+
+def box_frame(rng, width, height):
+    """Random boxes that touch and overlap, on a belt with strong noise."""
+    scene = Scene(width, height, plane=(0, 0, 150), noise=rng.randint(0, 300))
+    for _ in range(rng.randint(10, 40)):
+        scene.box(rng.randint(0, width - 4), rng.randint(0, height - 4), rng.randint(2, 12),
+                  rng.randint(2, 10), rng.randint(150, 3000))
+    settings = dict(threshold=rng.randint(40, 120), depth=rng.randint(0, 3), step=rng.randint(50, 600))
+    return height_scene(scene.heights(rng), scene.plane), settings
+
+
+def case_barrier_held():
+    case = FinalCase("barrier_held", 2005)
+
+    # The barrier pixels (9, 1) and (10, 1) hold the provisional label of
+    # (9, 0) right of the core pixel (8, 1). The first core run of row 2,
+    # (8, 2), touches both, so the provisional label retires into the core's.
+    scene = height_scene([
+        [81, 3380, 649, 496, 100, 3513, 95, 8, 4035, 2556, 1615, 3152, 344, 77, 3686, 2146],
+        [1837, 11, 47, 395, 3199, 1386, 3522, 72, 60, 2958, 2561, 40, 45, 57, 83, 58],
+        [57, 52, 85, 1708, 1547, 452, 54, 1132, 1116, 4035, 25, 85, 1259, 1582, 3713, 51],
+        [577, 1348, 53, 84, 88, 4, 76, 0, 3772, 97, 38, 36, 8, 1356, 28, 15]])
+    case.frame(scene, threshold=100, depth=2, barrier=1, step=187)
+
+    # The barrier pixels (13, 1) and (14, 1) hold a provisional label right
+    # of the core pixel (12, 1). The third core run of row 2, (14, 2), touches
+    # only them and must take a new label, not the core's.
+    scene = height_scene([
+        [161, 2568, 1906, 1550, 1578, 1964, 1877, 790, 1500, 2220, 713, 2351, 234, 1606, 3619, 2332],
+        [2190, 3154, 3993, 2253, 3249, 3402, 599, 1893, 2836, 2138, 853, 2595, 967, 4010, 3016, 839],
+        [106, 1691, 3864, 2018, 2113, 3098, 3773, 1348, 115, 1937, 3245, 3852, 2111, 3798, 1079, 2064],
+        [3947, 1389, 2610, 1052, 3391, 3005, 2847, 65, 1818, 1329, 2999, 386, 2750, 2298, 1201, 3842]],
+        plane=(0x0BFD, 0xBBAB - 0x10000, 0))
+    case.frame(scene, threshold=1431, depth=2, barrier=1, step=398)
+    return case
+
+
+def case_barrier_random():
+    case = FinalCase("barrier_random", 2006)
+
+    # Draws in which barrier pixels hold a provisional label right of a
+    # core pixel of another root, in noise and in touching boxes.
+    for seed in (4, 14, 21):
+        scene, settings = noise_frame(random.Random(seed), 32, 16)
+        case.frame(scene, barrier=1, **settings)
+    for seed in (50, 51, 77, 83):
+        scene, settings = box_frame(random.Random(seed), 64, 32)
+        case.frame(scene, barrier=1, **settings)
+    return case
+
+
+CASES = [case_barrier_wall, case_barrier_edges, case_barrier_commit, case_barrier_count,
+         case_barrier_held, case_barrier_random]
 
 
 def main():
