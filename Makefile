@@ -236,6 +236,8 @@ scan-sim: eco
 	python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --models $(KIT_MODELS) \
 	    --simulator '$(SIM)' --work $(BUILD)/scan
 
+include tests/scan/scan.mk
+
 xcheck:
 	@test -n "$(RTL_FILES)" || { echo "xcheck: no RTL files in design.json" >&2; exit 1; }
 	python3 scripts/reset_xcheck.py --rtl $(RTL_FILES) --models $(KIT_MODELS) \

@@ -10,9 +10,10 @@ module scan_shift_tb;
   // Chain list
   // -------------------------------------------------------------------------
 
-  // scan_chains.svh is written for each run from the chain list. It gives
-  // CHAINS, LENGTH, the held_<k> vectors that tap every listed flop's Q, and
-  // the function held_bit.
+  // scan_chains.svh is written for each run from the chain list and the
+  // netlist. It gives CHAINS, LENGTH, FIRST, NAMES, each flop's reset and
+  // reset value, the held vector that taps every listed flop's Q, and the
+  // function held_bit.
   `include "scan_chains.svh"
 
   localparam int WALK_BITS   = 64;
@@ -150,6 +151,117 @@ module scan_shift_tb;
       end
   endtask
 
+  task automatic shift_edge();
+    #10 pix_clk = 1'b1;
+    #10 fab_clk = 1'b1;
+    #10 pix_clk = 1'b0;
+    #10 fab_clk = 1'b0;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Reset pulses in test mode
+  // -------------------------------------------------------------------------
+
+  // RESET_GROUP numbers the resets as below, and 0 marks a flop whose reset
+  // pins are tied off.
+  localparam int NO_PULSE  = -1;
+  localparam int PIX_RESET = 1;
+  localparam int FAB_RESET = 2;
+
+  bit loaded [FLOPS];
+  int early [3];
+
+  function automatic bit expected(int flop, int pulsed);
+    return (pulsed != NO_PULSE && RESET_GROUP[flop] == pulsed) ? RESET_VALUE[flop] : loaded[flop];
+  endfunction
+
+  // Flops with a reset take the opposite of their reset value, so that every
+  // one of them must change.
+  task automatic load_chains();
+    int last;
+    last = longest();
+    for (int f = 0; f < FLOPS; f++)
+      loaded[f] = (RESET_GROUP[f] != 0) ? !RESET_VALUE[f] : 1'($urandom);
+    for (int n = 0; n < last; n++) begin
+      for (int k = 0; k < CHAINS; k++) begin
+        int position;
+        position = last - 1 - n;
+        scan_in[k] = (position < LENGTH[k]) ? loaded[FIRST[k] + position] : 1'b0;
+      end
+      shift_edge();
+    end
+  endtask
+
+  // early counts, by reset, the readings of its flops at their reset value
+  // while that reset has not been pulsed.
+  task automatic check_held(string name, string stage, int pulsed, inout int wrong);
+    for (int f = 0; f < FLOPS; f++)
+      if (held[f] !== expected(f, pulsed)) begin
+        if (wrong < 5)
+          $display("SCAN %s %s: flop %s holds %b, expected %b",
+                   name, stage, NAMES[f], held[f], expected(f, pulsed));
+        wrong++;
+        if (RESET_GROUP[f] != 0 && RESET_GROUP[f] != pulsed && held[f] === RESET_VALUE[f])
+          early[RESET_GROUP[f]]++;
+      end
+  endtask
+
+  task automatic unload(string name, int pulsed, inout int wrong, inout int unknown);
+    for (int m = 0; m < longest(); m++) begin
+      for (int k = 0; k < CHAINS; k++) begin
+        int flop;
+        if (m >= LENGTH[k]) continue;
+        flop = FIRST[k] + LENGTH[k] - 1 - m;
+        if ($isunknown(scan_out[k])) begin
+          if (unknown < 3)
+            $display("SCAN %s unload: chain %0d gives %b for flop %s", name, k, scan_out[k], NAMES[flop]);
+          unknown++;
+        end else if (scan_out[k] !== expected(flop, pulsed)) begin
+          if (wrong < 5)
+            $display("SCAN %s unload: chain %0d gives %b for flop %s, expected %b",
+                     name, k, scan_out[k], NAMES[flop], expected(flop, pulsed));
+          wrong++;
+        end
+      end
+      scan_in = '0;
+      shift_edge();
+    end
+  endtask
+
+  // The clocks are stopped low while the reset is pulsed.
+  task automatic reset_check(int pulsed, string name);
+    int reset = 0;
+    int loaded_wrong = 0;
+    int held_wrong = 0;
+    int shifted_wrong = 0;
+    int unknown = 0;
+
+    early = '{3{0}};
+    load_chains();
+    check_held(name, "load", NO_PULSE, loaded_wrong);
+
+    #10;
+    if (pulsed == PIX_RESET) pix_rst_n = 1'b0;
+    else                     fab_rst_n = 1'b0;
+    #20;
+    pix_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    #10;
+    check_held(name, "pulse", pulsed, held_wrong);
+    unload(name, pulsed, shifted_wrong, unknown);
+
+    foreach (RESET_GROUP[f]) if (RESET_GROUP[f] == pulsed) reset++;
+    $write("SCAN RESET %s reset %0d kept %0d ", name, reset, FLOPS - reset);
+    $display("loaded_wrong %0d held_wrong %0d shifted_wrong %0d unknown %0d early %0d %0d",
+             loaded_wrong, held_wrong, shifted_wrong, unknown, early[PIX_RESET], early[FAB_RESET]);
+    if (reset == 0 || loaded_wrong != 0 || held_wrong != 0 || shifted_wrong != 0 || unknown != 0)
+      failures++;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Sequence
+  // -------------------------------------------------------------------------
+
   int unsigned seed = 1;
 
   initial begin
@@ -162,10 +274,7 @@ module scan_shift_tb;
     // short.
     for (int n = 0; n < CYCLES; n++) begin
       for (int k = 0; k < CHAINS; k++) scan_in[k] = pattern[k][n];
-      #10 pix_clk = 1'b1;
-      #10 fab_clk = 1'b1;
-      #10 pix_clk = 1'b0;
-      #10 fab_clk = 1'b0;
+      shift_edge();
       compare_outputs(n + 1);
       if (n + 1 > CYCLES - PEEKS) compare_flops(n + 1);
     end
@@ -180,6 +289,9 @@ module scan_shift_tb;
     $display("SCAN flops %0d checked %0d times wrong %0d", FLOPS, PEEKS, flop_errors);
     $display("SCAN cycles %0d seed %0d", CYCLES, seed);
     if (flop_errors != 0) failures++;
+
+    reset_check(PIX_RESET, "pix_rst_n");
+    reset_check(FAB_RESET, "fab_rst_n");
 
     if (failures == 0) $display("SCAN PASS");
     else $error("SCAN FAIL %0d", failures);
