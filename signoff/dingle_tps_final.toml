@@ -128,7 +128,7 @@ reason = "heights are 12 bits in 16-bit lanes, and bits 15 to 12 of every lane a
 [[coverage.exclude]]
 module = "tps_reset_sync"
 text   = ["test_mode ? rst_n_in : released"]
-reason = "test_mode is held low in functional operation; the reset bypass is exercised by the scan shift simulation of the final netlist, which runs with test_mode high"
+reason = "test_mode is held low in functional operation; the bypass is exercised by the scan shift simulation of the routed netlist of this revision (make final-scan-sim), which with test_mode high loads every chain with the opposite of each flop's reset value, pulses pix_rst_n and then fab_rst_n with the clocks stopped, and checks that every flop of the pulsed reset shifts out its reset value and every other flop its loaded value"
 
 # ---------------------------------------------------------------------------
 # Decks
