@@ -209,7 +209,7 @@ signoff: signoff-base signoff-final
 	$(MAKE) --no-print-directory final-equiv
 	$(MAKE) --no-print-directory test-final-equiv
 
-signoff-base: lint model-test cases-check xcheck check-floorplan gds scan-sim equiv check-layout check-ties test-layout \
+signoff-base: lint model-test cases-check xcheck check-floorplan gds scan-sim test-scan-sim equiv check-layout check-ties test-layout \
               test-power
 	$(MAKE) --no-print-directory views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
