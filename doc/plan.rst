@@ -861,4 +861,9 @@ barrier_edges   3       64 x 32      steps along the frame's four edges and acro
 barrier_commit  4       128 x 48     enable and step changed between frames by COMMIT
 barrier_count   3       1,024 x 20,  4,608 barrier pixels in one region, then random
                         256 x 64     boxes at two steps, counts against the model
+barrier_held    2       16 x 4       barrier pixels that hold a provisional label right
+                                     of a core pixel of another root, which a later core
+                                     run of the word must not count (section 2.4)
+barrier_random  7       32 x 16,     noise and touching boxes, each frame with a barrier
+                        64 x 32      pixel of that kind
 ==============  ======  ===========  =====================================================
