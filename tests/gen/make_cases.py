@@ -174,30 +174,28 @@ def blob_band(scene, y0, pitch=6, size=4, offset=0, level=400):
         scene.box(x0, y0, size, size, level)
 
 
-def hashed_blocks(scene, block, shares=(64, 64, 64), level=1500, floor=50):
-    """Blocks of block pixels along each row, drawn from a hash of column and row.
-
-    The top byte of a multiplicative hash of the block's column and its row,
-    with each product taken modulo 2^32, picks the block's content: the even
-    checkerboard, the odd checkerboard or solid, with the given shares of 256,
-    and empty for the rest.
-    """
-    y, x = np.mgrid[0:scene.height, 0:scene.width].astype(np.uint64)
-    mask = np.uint64(0xFFFFFFFF)
-    column = ((x // np.uint64(block)) * np.uint64(73856093)) & mask
-    row = (y * np.uint64(19349663)) & mask
-    draw = ((((column ^ row) * np.uint64(2654435761)) & mask) >> np.uint64(24)).astype(np.int64)
-    even, odd, solid = np.cumsum(shares)
-    parity = ((x + y) % np.uint64(2)).astype(np.int64)
-    on = (((draw < even) & (parity == 0)) | ((draw >= even) & (draw < odd) & (parity == 1))
-          | ((draw >= odd) & (draw < solid)))
-    scene.parcels = np.where(on, level, floor).astype(np.int64)
-
-
 def comb(scene, y0, teeth_rows, spine_rows, offset=0, level=600):
     for x0 in range(2 + offset, scene.width - 6, 6):
         scene.box(x0, y0, 4, teeth_rows, level)
     scene.box(2, y0 + teeth_rows, scene.width - 6, spine_rows, level)
+
+
+def staggered_combs(scene, combs=3, teeth=62, pitch=5, period=6, level=1500, floor=50):
+    """Combs side by side, each repeating every period rows.
+
+    A comb has two rows of teeth two pixels wide, two rows of spine that join
+    them and empty rows below. Comb j runs 2 * j rows behind comb 0.
+    """
+    y = np.arange(scene.height)[:, None]
+    x = np.arange(scene.width)[None, :]
+    on = np.zeros((scene.height, scene.width), dtype=bool)
+    for index in range(combs):
+        x0 = index * (scene.width // combs) + 2
+        phase = (y - 2 * index) % period
+        inside = (x >= x0) & (x < x0 + pitch * (teeth - 1) + 2)
+        tooth = (x - x0) % pitch < 2
+        on |= inside & (((phase < 2) & tooth) | ((phase >= 2) & (phase < 4)))
+    scene.parcels = np.where(on, level, floor).astype(np.int64)
 
 
 # ---------------------------------------------------------------------------
@@ -504,13 +502,13 @@ def case_framing_queue():
 def case_worst():
     case = Case("worst", 1017)
 
-    # The checkerboards survive the median filter and break into many small
-    # regions that merge from row to row. Blocks of 18 pixels with these
-    # shares gave the longest frame interval in a search of about 280 draws
-    # of block width and shares.
+    # In every second row one comb's spine retires 61 of its 62 teeth labels,
+    # the row end releases them with the root of the comb before, and the
+    # next comb's teeth take them again at once, each behind the descriptor
+    # of its old region. The 62 teeth and that root fill the 63 core labels.
     for _ in range(2):
         scene = Scene(1024, 768, noise=0)
-        hashed_blocks(scene, 18, shares=(33, 112, 60))
+        staggered_combs(scene)
         case.frame(scene, threshold=200, depth=0, registers=case.frames == 0)
     return case
 
