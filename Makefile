@@ -202,6 +202,10 @@ ci: lint model-test cases-check xcheck function mutants coverage check-floorplan
 
 SIGNOFF_JOBS ?= 8
 
+# SIGNOFF_RECORD=--record writes the runs' main figures into runs/signoff.csv
+# in place of holding them to it, after a change that moves them.
+SIGNOFF_RECORD ?=
+
 # The final netlist's own proof against its RTL, and the same proof on a bad
 # copy of that netlist, run once both sign-off runs have ended; either one's
 # failure fails make signoff.
@@ -212,7 +216,7 @@ signoff: signoff-base signoff-final
 signoff-base: lint model-test cases-check xcheck check-floorplan gds scan-sim test-scan-sim equiv check-layout check-ties test-layout \
               test-power
 	$(MAKE) --no-print-directory views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full
 
 # The release bars on both revisions, on what make signoff built; the
 # revisions are not built again here.

@@ -177,4 +177,4 @@ final-views: final-gds
 # each takes about 31 GB; its build and checks go on beside the base's.
 signoff-final: final-lint test-compare final-compare final-checks final-scan-sim final-views gds \
                | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-base)
-	signoff run $(FINAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/final_full
+	signoff run $(FINAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/final_full
