@@ -126,8 +126,10 @@ proc net_terms {block} {
     return $terms
 }
 
-# A round reroutes what it changed, which can move a few ends by some ps,
-# so rounds go on while the margins are missed, three at most.
+# A round reroutes what it changed, which can move a few ends by some ps
+# either way. The first round repairs to the margins, and later rounds run
+# only while an end fails, three rounds at most, because a round at positive
+# slack that the repair cannot improve only reroutes and can lose time.
 set rounds 0
 while {($faults || $edits) && $rounds < 3} {
     incr rounds
@@ -177,7 +179,7 @@ while {($faults || $edits) && $rounds < 3} {
     report_corners eco_round$rounds {slow fast}
 
     set edits 0
-    set faults [eco_faults $setup_margin $eco_hold]
+    set faults [eco_faults 0 0]
 }
 
 # ----------------------------------------------------------------------------
