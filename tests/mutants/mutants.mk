@@ -28,11 +28,11 @@ mutant-open-proofs: final-rtl
 	@mkdir -p $(OPEN_PROOF_BUILD)
 	OPEN_PROOF_BUDGET_S=1200 tests/mutants/open_proof.sh . $(FINAL_SRC) $(OPEN_PROOF_BUILD)/proofs $(MUTANT_PROOFS)
 
-# Three wrong proofs that must each fail for its own reason: a claim on the
-# control's unit and a claim with one relation left out, whose checks are
+# Four wrong proofs that must each fail for its own reason: a claim on the
+# control's unit and two claims with one relation left out, whose checks are
 # satisfiable, and a control on the claim's unit, in which no frame parts
 # the outputs
-OPEN_PROOF_BAD := mask2_core_base:SATISFIABLE mask2_fg_base:No.output.asserted ren0_input_final:SATISFIABLE
+OPEN_PROOF_BAD := mask2_core_base:SATISFIABLE mask2_fg_base:No.output.asserted ren0_input_final:SATISFIABLE same24_core_base:SATISFIABLE
 
 test-mutant-open-proofs: final-rtl
 	@mkdir -p $(OPEN_PROOF_BUILD)
@@ -43,8 +43,8 @@ test-mutant-open-proofs: final-rtl
 	    grep -q -E "^FAIL  $${item%%:*}: claim [a-z]+, exit 0, $${item#*:}" $(OPEN_PROOF_BUILD)/bad.log && seen=$$((seen + 1)); \
 	done; \
 	passes=$$(grep -c '^PASS  ' $(OPEN_PROOF_BUILD)/bad.log || true); \
-	if [[ $$status == 1 && $$seen == 3 && $$passes == 0 ]]; then \
-	    echo "test-mutant-open-proofs: PASS, 3 of 3 wrong proofs failed for their own reason"; \
+	if [[ $$status == 1 && $$seen == $(words $(OPEN_PROOF_BAD)) && $$passes == 0 ]]; then \
+	    echo "test-mutant-open-proofs: PASS, $$seen of $(words $(OPEN_PROOF_BAD)) wrong proofs failed for their own reason"; \
 	else \
-	    echo "test-mutant-open-proofs: FAIL, exit $$status, $$seen of 3 wrong proofs failed for their own reason, $$passes passed"; exit 1; \
+	    echo "test-mutant-open-proofs: FAIL, exit $$status, $$seen of $(words $(OPEN_PROOF_BAD)) wrong proofs failed for their own reason, $$passes passed"; exit 1; \
 	fi

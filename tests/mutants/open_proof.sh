@@ -37,6 +37,19 @@ MASK2_INVARIANT="mapped_word[2]=>mapped_label[17:12],chosen_word[2]=>chosen_labe
 # The final revision's word adds the barrier bits below the mask.
 MASK2_FINAL_INVARIANT="mapped_word[10]=>mapped_label[17:12],chosen_word[10]=>chosen_label[17:12],current_valid=>u_merge.mask==current_word[15:8]"
 
+# The mutant drops source 4's valid bit from same[4][2], so target[4] can
+# differ only while source 4 is invalid. held_target and chosen_target may
+# then differ in that source's field, which every reader gates with the
+# source's valid or used bit. The relation keeps the merge stage's touches of
+# source 4 under its valid bit, as the load of a word sets them, because a
+# touch of an invalid source would carry the wrong link to other sources.
+SAME24_INVARIANT=$(paste -sd, <<'EOF'
+held_valid[4]||held_used[4]=>held_target[29:24]
+g_assign.chosen_valid_pair[4]||g_assign.chosen_used[4]=>g_assign.chosen_target[29:24]
+current_valid=>u_merge.stretch_valid[4]||!(u_merge.stretch_touch[4]||u_merge.stretch_touch[9]||u_merge.stretch_touch[14]||u_merge.stretch_touch[19])
+EOF
+)
+
 # The mutant's read data of macro 0 port a (place_data[287:256]) and its
 # capture (captured[0][95:64]) may differ only while no slot reads them. The
 # relations hold the slot order that keeps a read of place 0 from meeting a
@@ -69,6 +82,8 @@ PROOFS=(
     "mask2_fg     base      merge_mask2.patch    tps_labeler       CORE=0      -                                unequal  -"
     "mask2_core   final     merge_mask2.patch    tps_labeler       CORE=1      -                                equal    $MASK2_FINAL_INVARIANT"
     "mask2_fg     final     merge_mask2.patch    tps_labeler       CORE=0      -                                unequal  -"
+    "same24_core  base      merge_same24.patch   tps_labeler       CORE=1      -                                equal    $SAME24_INVARIANT"
+    "same24_merge base      merge_same24.patch   tps_labeler_merge -           -                                unequal  -"
     "ren0_input   final     line_ram0_ren.patch  pixel_input_unit  -           $SRAM_MODEL,pixel_input_unit.sv  equal    $REN0_INVARIANT"
     "ren0_front   final     line_ram0_ren.patch  tps_front_end     -           $SRAM_MODEL                      unequal  -"
 )

@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # Reads the port list of the golden copy and writes the module
-# open_proof_miter, which holds rst_n low in the first cycle of both copies
-# and asserts that their outputs are equal.
+# open_proof_miter, which holds rst_n low in the first cycle of both copies,
+# where the unit has a reset, and asserts that their outputs are equal.
 
 function net(name) {
     gsub(/[^A-Za-z0-9_]/, "_", name)
@@ -17,6 +17,7 @@ FNR == 1 { next }
     kind[++count] = $1
     range[count] = $2
     name[count] = $3
+    if ($1 == "input" && $3 == "rst_n") has_reset = 1
 }
 
 END {
@@ -31,10 +32,12 @@ END {
     }
     print "\n);"
     print ""
-    print "  reg started = 1'b0;"
-    print "  always @(posedge clk) started <= 1'b1;"
-    print "  wire rst_n_held = rst_n & started;"
-    print ""
+    if (has_reset) {
+        print "  reg started = 1'b0;"
+        print "  always @(posedge clk) started <= 1'b1;"
+        print "  wire rst_n_held = rst_n & started;"
+        print ""
+    }
     for (i = 1; i <= count; i++) {
         if (kind[i] == "input") continue
         printf "  wire %s gold_%s;\n  wire %s gate_%s;\n", range[i], net(name[i]), range[i], net(name[i])
