@@ -108,15 +108,25 @@ proc build_reset_tree {net prefix limit leaf_cell upper_cell} {
 }
 
 # Net behind the reset mux that follows a synchroniser's last flop
+# Timed placement may buffer the synchroniser's output, so the search goes
+# on through buffers.
 proc reset_tree_net {sync_flop} {
     set block [ord::get_db_block]
     set flop [$block findInst $sync_flop]
     if {$flop eq "NULL"} { error "reset tree: no synchroniser flop $sync_flop" }
     set mux_net ""
-    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match *mux2* $master]} { set mux_net [[[$iterm getInst] getFirstOutput] getNet] }
+    set nets [list [[$flop findITerm Q] getNet]]
+    while {[llength $nets] && $mux_net eq ""} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[string match *mux2* $master]} { set mux_net [[[$iterm getInst] getFirstOutput] getNet] }
+                if {[string match *_buf_* $master]} { lappend next [[[$iterm getInst] getFirstOutput] getNet] }
+            }
+        }
+        set nets $next
     }
     if {$mux_net eq ""} { error "reset tree: no test mux behind $sync_flop" }
     return $mux_net
