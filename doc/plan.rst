@@ -263,8 +263,8 @@ unit's gap of four cycles is the largest (section 4.1), so the row period is
 The splitter's row-end work overlaps the next row and fits the row period on
 average for any frame (section 4.2). A label-heavy row can still hold the
 labelers for part of a row, and the heaviest frame found takes 109,956
-cycles. The sustained frame interval is measured by the testbench (figure
-frame_cycles).
+cycles. The testbench measures the interval on the workload (figure
+frame_cycles) and on the heaviest frames found (figure frame_cycles_worst).
 
 The framing flag of a frame waits in the input unit from the frame's last row
 slot until the splitter loads its frame-end record. The unit holds four such
@@ -818,29 +818,26 @@ release, and the descriptor takes it from the row of its records. The
 reference model checks this rule on random masks.
 
 The synthesis figures of both revisions, with the same settings, are given
-below.
+below (clean build of commit 29d7f2d).
 
 ======================  ==========  ==========
 Figure                  Base        Final
 ======================  ==========  ==========
-Cells                   120,640     136,632
-Registers               17,923      18,147
-Standard cells (mm2)    1.850       1.999
+Cells                   120,999     145,813
+Registers               17,947      18,225
+Standard cells (mm2)    1.857       2.082
 ======================  ==========  ==========
 
-Grown by the base's ratio from synthesis to the routed block (2.299 mm2 for
-1.779 mm2), the routed final revision would hold about 2.58 mm2 of cells,
-which with the 1.271 mm2 of macros fills 61.4% of the frozen core, within the
-62% of section 8. A first version counted barrier pixels per row in the row
-and merge banks, up to 4,095, and kept the box in those banks as the base
-does. It synthesised to 2.117 mm2, which would fill 63.8%. The synthesis
-estimate of the final revision meets the 6.45 ns clock with 0.04 ns to spare,
-against 0.01 ns for the base.
+The routed final revision holds 2.606 mm2 of cells, which with the 1.271 mm2
+of macros fills 61.75% of the frozen core, within the 62% of section 8. The
+synthesis estimate meets the 6.45 ns clock with 0.005 ns to spare in the
+final revision and 0.008 ns in the base.
 
 The frame period is unchanged. The workload case takes 102,699 cycles a
-frame in the final revision, as in the base, against the specification's
-122,880. The front end's gap of one cycle and the labelers' four cycles of
-row-end work stay within the 32 cycles of the row-end window.
+frame in the final revision, as in the base, and the worst case 109,958
+against the base's 109,956, both against the specification's 122,880. The
+front end's gap of one cycle and the labelers' four cycles of row-end work
+stay within the 32 cycles of the row-end window.
 
 9.7 Test plan
 -------------
