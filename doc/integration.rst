@@ -277,8 +277,8 @@ Every register of the block is on one of eight scan chains, stitched by
 placement. Chain k shifts from scan_in[k] to scan_out[k]. No chain crosses a
 clock domain, and none ends on the first stage of a synchroniser. The chains
 of both revisions are listed below, with their lengths counted in the chain
-list of each routed layout (base: run corrected_base, flow at commit
-5fae205; final: run final_revision, commit 0156183).
+list of each routed layout (run rtl_repairs: base from commit 8d82408,
+final from commit 29d7f2d).
 
 .. list-table::
    :header-rows: 1
@@ -289,25 +289,27 @@ list of each routed layout (base: run corrected_base, flow at commit
      - Registers each, final
    * - 0 to 6
      - pix_clk
-     - 2,429
-     - 2,456 (chain 3: 2,455)
+     - 2,432 (chains 1, 3 and 5: 2,433)
+     - 2,467 (chains 1, 3 and 5: 2,466)
    * - 7
      - fab_clk
      - 920
      - 959
 
-The chains hold 17,923 registers in the base revision and 18,150 in the
+The chains hold 17,947 registers in the base revision and 18,225 in the
 final one. Shift runs with test_mode high and scan_en high at the shift
-period of 40 ns, so a full load of the longest chain takes 2,429 cycles
-(97 us) in the base and 2,456 cycles (98 us) in the final revision. The scan
-shift simulation of each final netlist passes on all eight chains.
+period of 40 ns, so a full load of the longest chain takes 2,433 cycles
+(97 us) in the base and 2,467 cycles (99 us) in the final revision. The scan
+shift simulation of each routed netlist passes on all eight chains, and
+with test_mode high each reset pulse sets every register of its reset to
+its reset value.
 
 6 Revisions
 ===========
 
-The base revision is the routed block of run corrected_base, laid out by
-the flow at commit 5fae205 from the RTL of commit 714aaea, which adds the
-provisional labels to the core labeler. It is built to GDS by ``make gds``
+The base revision is the routed block of run rtl_repairs, laid out by the
+flow from a clean checkout of commit 8d82408, whose layout commit 29d7f2d
+rebuilds byte for byte. It is built to GDS by ``make gds``
 into build/flow, and its views by ``make views`` into build/views, which
 takes about eight minutes on two threads.
 
@@ -316,8 +318,8 @@ Specification, section 9. It is built by ``make final-gds`` as an ECO on the
 base layout, from a patch to the base sources (eco/final.patch) and on the
 outline, pins, macros and power grid read from the base's database, into
 build/final/flow. It keeps the outline, the pins and every macro's place
-and orientation, at 61.25% utilisation against the specification's 62%
-(run final_revision). Its views are written by ``make final-views`` into
+and orientation, at 61.75% utilisation against the specification's 62%
+(run rtl_repairs, commit 29d7f2d). Its views are written by ``make final-views`` into
 build/views_final, with the same names and checks as the base's. The base
 already reserves what the final revision needs: the registers SPARE0 and
 SPARE1 (now BARRIER and STEP), the descriptor's barrier count and the line
@@ -486,7 +488,10 @@ times it, from the final netlist, the corner's SPEF and the SDC of the mode
 and corner. The first table gives the worst slack over every path group of
 release 1.1's views against sign-off's (make views-signoff), from the clean
 build of commit 7bc77ed and its sign-off runs (run release_1_1). Every view
-reads within 1.8 ps of sign-off, and none reads negative.
+reads within 1.8 ps of sign-off, and none reads negative. The views of the
+layouts of run rtl_repairs pass their own checks (make views and make
+final-views, in make signoff), but their comparison with sign-off (make
+views-signoff) was not run on them.
 
 .. list-table::
    :header-rows: 1
