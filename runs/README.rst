@@ -141,6 +141,36 @@ this file give the cause and the fix.
      - extra rules 292 of 292 outputs, M2.c1 5 in the SRAM row decoder and
        none in the block; antenna deck 0
      - as 7bc77ed
+   * - rtl_repairs (both revisions)
+     - 7f542e0
+     - ECO, stopped on failing ends
+     - base -0.043 after a third round (+0.016 after the first), final
+       -0.033 (pix_clk)
+     - base -0.071, final -0.078
+     - base +0.075, final +0.081 (flow, fast corner)
+     - not judged
+     - 0 router
+     - not written
+   * - rtl_repairs (base)
+     - 8d82408
+     - GDS, whole sign-off from a clean checkout with --record, layout
+       equal to 29d7f2d's
+     - +0.016 / +2.716 after the ECO (sign-off +0.016 over all modes)
+     - 0.000
+     - +0.040 (sign-off, every mode and corner)
+     - 4,949 edges over the adjustment, none short of tracks
+     - 0 router, 0 DRC deck
+     - 2,402,507 routed
+   * - rtl_repairs (final revision)
+     - 29d7f2d
+     - GDS, whole sign-off from a clean checkout with --record, then the
+       final netlist's own proof
+     - +0.027 after the ECO (sign-off +0.028 over all modes)
+     - 0.000
+     - +0.011 (sign-off, every mode and corner)
+     - 4,135 edges over the adjustment, none short of tracks
+     - 0 router, 0 DRC deck
+     - 2,605,934 routed
 
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each revision, one set of rows per configuration name. It

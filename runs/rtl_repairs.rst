@@ -156,3 +156,54 @@ Build                  Revision    Clock      Routed     After the ECO
 29d7f2d                base        +0.030     -0.169     +0.016 (round 1)
 29d7f2d                final       +0.021     -0.099     +0.027
 =====================  ==========  =========  =========  ==============
+
+5 Sign-off
+==========
+
+The base revision was signed off from a clean checkout of commit 8d82408
+with ``make -k -j 2 signoff SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record`` (58
+minutes in all, its final revision stopped in placement as section 4 says),
+and the final revision from a clean checkout of commit 29d7f2d with ``make
+signoff-final SIGNOFF_JOBS=6 SIGNOFF_RECORD=--record``, then make
+final-equiv and make test-final-equiv (57 minutes). The base's DEF files
+and final netlist from the clean build of 29d7f2d equal those of 8d82408.
+Lines of the two reports:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 613 s
+   PASS  mutants      2 of 2 items passed, 2367 s
+           note: survivor 21 (all): rtl/tps_labeler_merge.sv:137: u_core_labeler.u_merge.mask[2] stuck at 1
+           note: survivor 29 (all): rtl/tps_labeler_merge.sv:200: u_core_labeler.u_merge.same[24] stuck at 1
+   PASS  ir           2 of 2 items passed, 2380 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dingle_tps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   PASS  frozen       4 of 4 items passed, 827 s
+   PASS  lvs          12 of 12 items passed, 1925 s
+   PASS  mutants      2 of 2 items passed, 2933 s
+           note: survivor 19 (all): tps_sram_2p_256x32.sv:31: '~a_we' stuck at 1
+           note: survivor 23 (all): tps_labeler_merge.sv:168: u_core_labeler.u_merge.mask[2] stuck at 1
+   PASS  ir           2 of 2 items passed, 3126 s
+   SIGNOFF PASS dingle_tps_final: 30 passed; not applicable: rebuilt, levels, faults, record
+   equiv: build/final/flow/final.v is equivalent to the RTL
+
+The main figures against release 1.1's are given below.
+
+===========================  ============  ============  ============  ============
+Figure                       Base 1.1      Base now      Final 1.1     Final now
+===========================  ============  ============  ============  ============
+setup slack (ns)             +0.047        +0.016        +0.024        +0.028
+hold slack (ns)              +0.027        +0.040        +0.078        +0.011
+synthesised cells            120,625       120,984       143,449       145,798
+cell area (mm2)              2.398         2.403         2.559         2.606
+wire length (m)              11.50         11.39         11.77         12.05
+power, workload (mW)         231.3         233.9         247.7         249.6
+frame_cycles_worst           not measured  109,956       not measured  109,958
+===========================  ============  ============  ============  ============
+
+Not run on the new layouts: the release bars (make release), the kit's extra
+DRC rules and the stricter antenna deck, and the views' comparison with
+sign-off (make views-signoff). The new base survivor, same[24], is proved to
+change no output (make mutant-open-proofs) and listed with the older two.
