@@ -189,10 +189,11 @@ Lines of the two reports:
    SIGNOFF PASS dingle_tps_final: 30 passed; not applicable: rebuilt, levels, faults, record
    equiv: build/final/flow/final.v is equivalent to the RTL
 
-The main figures against release 1.1's are given below.
+The main figures are given below, before as runs/signoff.csv held them from
+release 1.1's runs, and now.
 
 ===========================  ============  ============  ============  ============
-Figure                       Base 1.1      Base now      Final 1.1     Final now
+Figure                       Base before   Base now      Final before  Final now
 ===========================  ============  ============  ============  ============
 setup slack (ns)             +0.047        +0.016        +0.024        +0.028
 hold slack (ns)              +0.027        +0.040        +0.078        +0.011
