@@ -253,3 +253,61 @@ rule was changed where a fix is given.
        depends only on which neighbours hold a label, and the RTL makes it
        in the merge stage.
      - All bench runs against the model.
+
+5 Repairs after release 1.1
+===========================
+
+The three faults below were shown on legal input at the ports after release
+1.1. The repair of the third changes the region table's schedule, an
+architectural decision, so the hazards of the new schedule were worked
+through as cases in the same way. They are the last two rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With ds_tready held low, the next frame drains through the input
+       unit before the splitter loads a frame-end record, and the record
+       and STATUS take the next frame's framing flag.
+     - high
+     - The input unit queues the flags of up to four finished frames, and
+       each frame-end record takes the oldest.
+     - test=stalls (framing_held, framing_next and framing_queue cases).
+   * - Final revision: barrier pixels hold a provisional label right of a
+       core pixel of another root, and the merge, which looks a stretch up
+       through its first pixel, misses the provisional root or joins two
+       cores.
+     - high
+     - Such a pixel starts a stretch of its own. Provisional pixels set
+       aside from a slot count for the word's first run through a sixth
+       source (Dingle-TPS Specification, section 2.4).
+     - Final test=review (barrier_held and barrier_random cases). The spill
+       slot is reached by no bench case and is listed as open.
+   * - A frame of small regions that merge in every row takes 132,319
+       cycles, because the region table alternates strictly between a
+       row's merge and its records.
+     - high
+     - The summary goes back to the labelers after the merge and end
+       records, and the descriptors overlap the next row (section 4.2).
+     - test=worst (frame_cycles_worst against the locked goal).
+   * - A label released at the end of row y and taken again in row y + 1
+       is written by the merge of row y + 1 before its descriptor of row y
+       reads the table.
+     - high
+     - Such a label stays out of the merge until its old descriptor has
+       been read.
+     - Splitter assertion that no descriptor read meets a merge of its
+       label, in every run. test=worst, where every released tooth label
+       is taken again at once.
+   * - The summary of the last row hands back before its descriptors, and
+       the next frame's first row merges labels whose records are still
+       due.
+     - medium
+     - The summary of row H is handed back only after its descriptors, in
+       the cycle that loads the frame-end record.
+     - Splitter assertion that each summary belongs to the row in the merge
+       bank. test=b2b and test=workload (frames back to back).
