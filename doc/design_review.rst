@@ -303,11 +303,11 @@ through as cases in the same way. They are the last two rows.
      - Splitter assertion that no descriptor read meets a merge of its
        label, in every run. test=worst, where every released tooth label
        is taken again at once.
-   * - The summary of the last row hands back before its descriptors, and
-       the next frame's first row merges labels whose records are still
-       due.
+   * - With descriptors running on after the summary is handed back, the
+       frame-end record could leave before the last row's descriptors, and
+       ds_tlast would no longer end the frame.
      - medium
      - The summary of row H is handed back only after its descriptors, in
        the cycle that loads the frame-end record.
-     - Splitter assertion that each summary belongs to the row in the merge
-       bank. test=b2b and test=workload (frames back to back).
+     - Every run compares each descriptor beat and ds_tlast with the model
+       in order. test=b2b and test=workload (frames back to back).
