@@ -490,8 +490,10 @@ release 1.1's views against sign-off's (make views-signoff), from the clean
 build of commit 7bc77ed and its sign-off runs (run release_1_1). Every view
 reads within 1.8 ps of sign-off, and none reads negative. The views of the
 layouts of run rtl_repairs pass their own checks (make views and make
-final-views, in make signoff), but their comparison with sign-off (make
-views-signoff) was not run on them.
+final-views, in make signoff), and make views-signoff finds each mode's
+worst setup and hold slack at each corner within 1.2 ps of those layouts'
+sign-off runs (base +0.0159 against +0.0157 ns of func setup at the slow
+corner, final +0.0273 against +0.0278 ns).
 
 .. list-table::
    :header-rows: 1

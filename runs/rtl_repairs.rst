@@ -204,7 +204,8 @@ power, workload (mW)         231.3         233.9         247.7         249.6
 frame_cycles_worst           not measured  109,956       not measured  109,958
 ===========================  ============  ============  ============  ============
 
-Not run on the new layouts: the release bars (make release), the kit's extra
-DRC rules and the stricter antenna deck, and the views' comparison with
-sign-off (make views-signoff). The new base survivor, same[24], is proved to
+make views-signoff then found the views of both layouts within 1.2 ps of
+these runs at every mode and corner. Not run on the new layouts: the release
+bars (make release), the kit's extra DRC rules and the stricter antenna
+deck. The new base survivor, same[24], is proved to
 change no output (make mutant-open-proofs) and listed with the older two.
