@@ -652,8 +652,9 @@ nominal parasitics of the earlier views, shift hold at the fast corner read
 8 Measured limits
 =================
 
-The limits that remain are given below for each revision (base: run
-corrected_base; final: run final_revision, Final revision).
+The limits that remain are given below for each revision. The sign-off
+figures of both layouts (slack, IR drop and power) are given once, in the
+Status table of the Dingle-TPS README.
 
 .. list-table::
    :header-rows: 1
@@ -670,26 +671,6 @@ corrected_base; final: run final_revision, Final revision).
      - the same rule; the barrier, when enabled, removes barrier pixels
        from the cores ahead of it
      - model, c33a2b7
-   * - Worst setup slack, all modes and corners
-     - +0.047 ns
-     - +0.069 ns
-     - sign-off
-   * - Worst hold slack, all modes and corners
-     - +0.027 ns
-     - +0.043 ns
-     - sign-off
-   * - Worst setup and hold slack with the views, all modes and corners
-     - +0.048 ns, +0.027 ns
-     - +0.069 ns, +0.043 ns
-     - views, section 7.4
-   * - Static IR drop at the feed points of section 4
-     - 0.251% VDD, 0.268% VSS
-     - 0.289% VDD, 0.327% VSS
-     - sign-off
-   * - Power at the typical corner on the workload
-     - 231.3 mW
-     - 250.2 mW
-     - sign-off
    * - Barrier count in a descriptor
      - always 0
      - saturates at 255
@@ -703,7 +684,3 @@ A chip that reads the label stream must follow the split merge records to
 find the core of such a pixel (Dingle-TPS Interface, section 3). Section 2.7
 of the specification explains where the remaining difference comes from,
 and why a look-down over the following rows does not fit in the macros.
-
-Neither revision is signed off. The whole sign-off run of each ends open on
-its register check of the RTL, a fault of the sign-off command, for which
-the equivalence proof of each final netlist against its RTL stands in.
