@@ -795,11 +795,16 @@ last row, because every row in which a region has pixels outputs its root
 label. A label that appears in neither the previous row nor earlier in the
 current row therefore starts a new region, and its four values are loaded
 from its first word. Every merge copies the four values into the label's
-table word, and the merge of a label's last row is complete before any word
-of the row after its release is taken. The records therefore read the final
-values from the table, even when the label has been allocated again. The row
-and merge banks keep only the area of each row, which the merge still adds
-to the area in the table. The table word is laid out as below.
+table word, and the records read the final values from the table, even when
+the label has been allocated again. The merge must read a label's values
+before the label starts a new region. In every row but a frame's first, a
+label that is still in the merge bank continues its region, so its values
+are only extended. A word of a frame's first row starts a new region for
+each of its labels, while the merge of the previous frame's last row may
+still hold them, so such a word waits until the merge bank is empty. An
+assertion in the RTL checks the rule in every run. The row and merge banks
+keep only the area of each row, which the merge still adds to the area in
+the table. The table word is laid out as below.
 
 =======  ===============
 Bits     Field
