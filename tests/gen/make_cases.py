@@ -499,6 +499,40 @@ def case_framing_queue():
     return case
 
 
+def bar_rows(width, height, level=900, offset=2, pitch=1):
+    """A bar of three pixels in every pitch-th word, in every row."""
+    scene = Scene(width, height, noise=0)
+    for x0 in range(offset, width - 3, pitch * model.LANES):
+        scene.box(x0, 0, 3, height, level)
+    return scene
+
+
+def step_pair():
+    """16 x 2 with a bar at 900 beside one at 1500, in word 1."""
+    scene = Scene(16, 2, noise=0)
+    scene.box(9, 0, 3, 2, 900)
+    scene.box(12, 0, 3, 2, 1500)
+    return scene
+
+
+def case_turnover():
+    case = Case("turnover", 1021)
+
+    # At DEPTH 63 every bar holds its word's spare label, so the last row of
+    # the first frame of each pair releases one label a bar. The second
+    # frame follows at once, and its first row takes those labels again
+    # while the merge of that last row may still have to read them. Only a
+    # narrow second frame reaches the hazard, so every pair ends with one.
+    pairs = ((bar_rows(176, 6), step_pair()),
+             (bar_rows(400, 6), bar_rows(64, 2, level=1500, offset=4)),
+             (bar_rows(1024, 2, pitch=3), bar_rows(16, 2, level=1500, offset=4)))
+    for first, second in pairs:
+        case.frame(first, threshold=100, depth=63)
+        case.entries.append((case.frames, model.ADDR_FRAME_SIZE, (second.height << 16) | second.width))
+        case.frame(second, registers=False)
+    return case
+
+
 def case_worst():
     case = Case("worst", 1017)
 
@@ -526,7 +560,7 @@ CASES = [case_workload, case_single, case_b2b, case_neck, case_recycle,
          case_regions, case_overflow, case_rowend, case_framing, case_dented,
          case_minimum, case_tangle, case_lanes, case_reuse, case_freecount,
          case_spares, case_worst, case_framing_held, case_framing_next,
-         case_framing_queue]
+         case_framing_queue, case_turnover]
 
 
 def main():
