@@ -72,6 +72,7 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=regions",
       "+test=rowend",
+      "+test=turnover",
       "+test=review",
       "+test=registers"
     ],

@@ -1131,6 +1131,19 @@ module tb_dingle_tps;
     ls_stall_percent = 0;
   endtask
 
+  // Each frame of the turnover case that ends in many labels is followed at
+  // once by a frame whose first row takes those labels again, first with
+  // both outputs always ready, then with both ready in random cycles.
+  task automatic test_turnover();
+    run_case("turnover");
+    $display("%t: ls and ds ready in random cycles", $realtime);
+    ls_stall_percent = 30;
+    ds_stall_percent = 30;
+    run_case("turnover");
+    ls_stall_percent = 0;
+    ds_stall_percent = 0;
+  endtask
+
   // The label stream stops for 200 cycles a few beats before the last beat
   // of each row whose first word has no foreground while the next row's
   // first word has, 2 to 7 beats before it in turn. One of the stops leaves
@@ -2012,6 +2025,7 @@ module tb_dingle_tps;
         run_case("freecount");
         run_case("spares");
       end
+      "turnover":  test_turnover();
       "review":    test_review();
       "registers": test_registers();
       default:     fail($sformatf("unknown test %s", test_name));
