@@ -12,7 +12,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import make_cases  # noqa: E402
-from make_cases import Scene, model, random_parcels  # noqa: E402
+from make_cases import Scene, bar_rows, model, random_parcels, step_pair  # noqa: E402
 
 
 class FinalCase(make_cases.Case):
@@ -192,8 +192,20 @@ def case_barrier_random():
     return case
 
 
+def case_barrier_turnover():
+    case = FinalCase("barrier_turnover", 2007)
+
+    # The first pair of the turnover case with the barrier enabled. Frame 1
+    # takes label 63 again in its first row, for a region with two barrier
+    # pixels and another extent.
+    case.frame(bar_rows(176, 6), threshold=100, depth=63, barrier=1, step=200)
+    case.frame(step_pair(), registers=False)
+    case.entries.append((1, model.ADDR_FRAME_SIZE, (2 << 16) | 16))
+    return case
+
+
 CASES = [case_barrier_wall, case_barrier_edges, case_barrier_commit, case_barrier_count,
-         case_barrier_held, case_barrier_random]
+         case_barrier_held, case_barrier_random, case_barrier_turnover]
 
 
 def main():
