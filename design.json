@@ -72,7 +72,6 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
       "+test=regions",
       "+test=rowend",
-      "+test=turnover",
       "+test=review",
       "+test=registers"
     ],

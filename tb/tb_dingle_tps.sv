@@ -2024,8 +2024,8 @@ module tb_dingle_tps;
         run_case("lanes");
         run_case("freecount");
         run_case("spares");
+        test_turnover();
       end
-      "turnover":  test_turnover();
       "review":    test_review();
       "registers": test_registers();
       default:     fail($sformatf("unknown test %s", test_name));
