@@ -114,7 +114,7 @@ final-merge: final-reroute
 
 # macros, outline and grid as the base's, growth, the specification's 62%,
 # and the base's floorplan and layout rules
-final-checks: final-gds test-final test-reroute
+final-checks: final-gds gds test-final test-reroute
 	python3 scripts/check_final.py all --base $(BASE_FLOW)/final.def --def $(FINAL_FLOW)/final.def
 	python3 scripts/check_layout.py all --def $(FINAL_FLOW)/final.def --netlist $(FINAL_FLOW)/final.v \
 	    --gds $(FINAL_FLOW)/final.gds --router-log $(FINAL_FLOW)/logs/eco.log --max $(FINAL_UTILISATION_MAX)
@@ -162,11 +162,14 @@ FINAL_VIEWS          := $(BUILD)/views_final
 test-compare:
 	tests/compare/run.sh
 
-# The base's and the final revision's output streams on the sustained
-# workload, beat by beat, with the barrier disabled
+# The base's and the final revision's output streams with the barrier
+# disabled, beat by beat, on the sustained workload and on the rowend run,
+# whose turnover case follows frames ending in many labels with a new frame
 final-compare: final-rtl
-	python3 scripts/compare_revisions.py --final-design $(FINAL_SRC)/design.json --final-cases $(FINAL_SRC)/tests/cases \
-	    --models $(KIT_MODELS) --simulator '$(SIM)' --work $(BUILD)/compare
+	for test in workload rowend; do \
+	    python3 scripts/compare_revisions.py --final-design $(FINAL_SRC)/design.json --final-cases $(FINAL_SRC)/tests/cases \
+	        --test $$test --models $(KIT_MODELS) --simulator '$(SIM)' --work $(BUILD)/compare/$$test || exit 1; \
+	done
 
 # the hand-off views of the final revision, built and checked as the base's
 final-views: final-gds
