@@ -851,21 +851,24 @@ The final revision's cases are listed below. They run in the bench beside
 every case of the base revision, which leaves the barrier disabled and must
 give the base revision's outputs bit for bit.
 
-==============  ======  ===========  =====================================================
-Case            Frames  Size         Content
-==============  ======  ===========  =====================================================
-barrier_wall    3       256 x 80     two cores apart at a barrier in column 100 at
-                                     DEPTH 15, under a provisional label that crosses
-                                     the barrier, then steps of STEP and STEP + 1
-barrier_edges   3       64 x 32      steps along the frame's four edges and across
-                                     words, then a region that starts with a barrier
-                                     pixel and goes on in the first word of a row
-barrier_commit  4       128 x 48     enable and step changed between frames by COMMIT
-barrier_count   3       1,024 x 20,  4,608 barrier pixels in one region, then random
-                        256 x 64     boxes at two steps, counts against the model
-barrier_held    2       16 x 4       barrier pixels that hold a provisional label right
-                                     of a core pixel of another root, which a later core
-                                     run of the word must not count (section 2.4)
-barrier_random  7       32 x 16,     noise and touching boxes, each frame with a barrier
-                        64 x 32      pixel of that kind
-==============  ======  ===========  =====================================================
+================  ======  ===========  =====================================================
+Case              Frames  Size         Content
+================  ======  ===========  =====================================================
+barrier_wall      3       256 x 80     two cores apart at a barrier in column 100 at
+                                       DEPTH 15, under a provisional label that crosses
+                                       the barrier, then steps of STEP and STEP + 1
+barrier_edges     3       64 x 32      steps along the frame's four edges and across
+                                       words, then a region that starts with a barrier
+                                       pixel and goes on in the first word of a row
+barrier_commit    4       128 x 48     enable and step changed between frames by COMMIT
+barrier_count     3       1,024 x 20,  4,608 barrier pixels in one region, then random
+                          256 x 64     boxes at two steps, counts against the model
+barrier_held      2       16 x 4       barrier pixels that hold a provisional label right
+                                       of a core pixel of another root, which a later core
+                                       run of the word must not count (section 2.4)
+barrier_random    7       32 x 16,     noise and touching boxes, each frame with a barrier
+                          64 x 32      pixel of that kind
+barrier_turnover  2       176 x 6,     a bar in every word, then at once a frame whose
+                          16 x 2       first row takes label 63 again with two barrier
+                                       pixels and another extent (section 9.6)
+================  ======  ===========  =====================================================
