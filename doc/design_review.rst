@@ -257,10 +257,11 @@ rule was changed where a fix is given.
 5 Repairs after release 1.1
 ===========================
 
-The three faults below were shown on legal input at the ports after release
-1.1. The repair of the third changes the region table's schedule, an
+The faults below were shown on legal input at the ports after release 1.1.
+The repair of the third changes the region table's schedule, an
 architectural decision, so the hazards of the new schedule were worked
-through as cases in the same way. They are the last two rows.
+through as cases in the same way (the fourth and fifth rows). The last row
+was shown later, on the final revision alone.
 
 .. list-table::
    :header-rows: 1
@@ -311,3 +312,14 @@ through as cases in the same way. They are the last two rows.
        the cycle that loads the frame-end record.
      - Every run compares each descriptor beat and ds_tlast with the model
        in order. test=b2b and test=workload (frames back to back).
+   * - Final revision: the merge of a frame's last row reads each label's
+       parent, extent and barrier count from flip-flops that the next
+       frame's first row may already have loaded for a new region of the
+       same label.
+     - high
+     - A word of a frame's first row waits until the merge bank is empty
+       (Dingle-TPS Specification, section 9.6).
+     - test=rowend (turnover case) in both revisions, final test=review
+       (barrier_turnover case), and the final splitter's assertion that no
+       label starts a new region before its merge has read it, in every
+       run.

@@ -185,8 +185,8 @@ In shift mode test_mode bypasses the pixel reset synchroniser, and both
 resets are timed inputs with the 8 ns budget of the scan ports.
 
 Inside the block the synchronised pixel reset reaches its registers through
-a balanced tree, four buffer levels below the reset mux: 1,464 registers in
-the base revision and 1,502 in the final revision.
+a balanced tree, four buffer levels below the reset mux: 1,474 registers in
+the base revision and 1,512 in the final revision.
 
 3.3 Port budgets
 ----------------
@@ -277,8 +277,8 @@ Every register of the block is on one of eight scan chains, stitched by
 placement. Chain k shifts from scan_in[k] to scan_out[k]. No chain crosses a
 clock domain, and none ends on the first stage of a synchroniser. The chains
 of both revisions are listed below, with their lengths counted in the chain
-list of each routed layout (run rtl_repairs: base from commit 8d82408,
-final from commit 29d7f2d).
+list of each routed layout (base: run rtl_repairs, commit 8d82408; final:
+run frame_turnover, commit 9f3fa24).
 
 .. list-table::
    :header-rows: 1
@@ -290,13 +290,13 @@ final from commit 29d7f2d).
    * - 0 to 6
      - pix_clk
      - 2,432 (chains 1, 3 and 5: 2,433)
-     - 2,467 (chains 1, 3 and 5: 2,466)
+     - 2,467 (chains 1 and 5: 2,466)
    * - 7
      - fab_clk
      - 920
      - 959
 
-The chains hold 17,947 registers in the base revision and 18,225 in the
+The chains hold 17,947 registers in the base revision and 18,226 in the
 final one. Shift runs with test_mode high and scan_en high at the shift
 period of 40 ns, so a full load of the longest chain takes 2,433 cycles
 (97 us) in the base and 2,467 cycles (99 us) in the final revision. The scan
@@ -318,14 +318,14 @@ Specification, section 9. It is built by ``make final-gds`` as an ECO on the
 base layout, from a patch to the base sources (eco/final.patch) and on the
 outline, pins, macros and power grid read from the base's database, into
 build/final/flow. It keeps the outline, the pins and every macro's place
-and orientation, at 61.75% utilisation against the specification's 62%
-(run rtl_repairs, commit 29d7f2d). Its views are written by ``make final-views`` into
+and orientation, at 61.57% utilisation against the specification's 62%
+(run frame_turnover, commit 9f3fa24). Its views are written by ``make final-views`` into
 build/views_final, with the same names and checks as the base's. The base
 already reserves what the final revision needs: the registers SPARE0 and
 SPARE1 (now BARRIER and STEP), the descriptor's barrier count and the line
 buffer's spare words and port accesses. With the barrier disabled, the
 final revision gives the base's label and descriptor streams bit for bit on
-the sustained workload (make final-compare).
+the sustained workload and on the rowend run (make final-compare).
 
 ``make signoff`` builds both revisions and their views from a clean
 checkout and runs the sign-off command on each; ``make -j 2 signoff`` runs
@@ -489,11 +489,13 @@ and corner. The first table gives the worst slack over every path group of
 release 1.1's views against sign-off's (make views-signoff), from the clean
 build of commit 7bc77ed and its sign-off runs (run release_1_1). Every view
 reads within 1.8 ps of sign-off, and none reads negative. The views of the
-layouts of run rtl_repairs pass their own checks (make views and make
-final-views, in make signoff), and make views-signoff finds each mode's
-worst setup and hold slack at each corner within 1.2 ps of those layouts'
-sign-off runs (base +0.0159 against +0.0157 ns of func setup at the slow
-corner, final +0.0273 against +0.0278 ns).
+delivered layouts (base: run rtl_repairs; final: run frame_turnover) pass
+their own checks (make views and make final-views, in make signoff). Make
+views-signoff finds each mode's worst setup and hold slack at each corner
+within 1.2 ps of the base's sign-off run (+0.0159 against +0.0157 ns of func
+setup at the slow corner) and within 3.6 ps of the final revision's (+0.0299
+against +0.0303 ns, and shift setup at the slow corner +17.7670 against
++17.7706 ns).
 
 .. list-table::
    :header-rows: 1

@@ -823,25 +823,27 @@ release, and the descriptor takes it from the row of its records. The
 reference model checks this rule on random masks.
 
 The synthesis figures of both revisions, with the same settings, are given
-below (clean build of commit 29d7f2d).
+below (clean build of commit 9f3fa24).
 
 ======================  ==========  ==========
 Figure                  Base        Final
 ======================  ==========  ==========
-Cells                   120,999     145,813
-Registers               17,947      18,225
-Standard cells (mm2)    1.857       2.082
+Cells                   120,999     145,551
+Registers               17,947      18,226
+Standard cells (mm2)    1.857       2.085
 ======================  ==========  ==========
 
-The routed final revision holds 2.606 mm2 of cells, which with the 1.271 mm2
-of macros fills 61.75% of the frozen core, within the 62% of section 8. The
-synthesis estimate meets the 6.45 ns clock with 0.005 ns to spare in the
-final revision and 0.008 ns in the base.
+The routed final revision holds 2.595 mm2 of cells, which with the 1.271 mm2
+of macros fills 61.57% of the frozen core, within the 62% of section 8. The
+synthesis estimate meets the 6.45 ns clock with 0.008 ns to spare in the
+base and misses it by 0.03 ns in the final revision, which the layout's
+repair closes.
 
 The frame period is unchanged. The workload case takes 102,699 cycles a
 frame in the final revision, as in the base, and the worst case 109,958
 against the base's 109,956, both against the specification's 122,880. The
-front end's gap of one cycle and the labelers' four cycles of row-end work
+wait of a frame's first row for the merge bank leaves both figures as they
+were before it was added. The front end's gap of one cycle and the labelers' four cycles of row-end work
 stay within the 32 cycles of the row-end window.
 
 9.7 Test plan
