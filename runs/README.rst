@@ -171,6 +171,26 @@ this file give the cause and the fix.
      - 4,135 edges over the adjustment, none short of tracks
      - 0 router, 0 DRC deck
      - 2,605,934 routed
+   * - frame_turnover (final revision)
+     - 9f3fa24
+     - GDS, whole sign-off from a clean checkout with --record, then the
+       final netlist's own proof
+     - +0.030 / +2.731 after the ECO (sign-off +0.030 over all modes)
+     - 0.000
+     - +0.042 (sign-off, every mode and corner)
+     - 1,528 edges over the adjustment, none short of tracks
+     - 0 router, 0 DRC deck
+     - 2,594,686 routed
+   * - frame_turnover (base)
+     - 9f3fa24
+     - GDS, whole sign-off from a clean checkout with --record, layout
+       equal to 8d82408's
+     - as 8d82408 (sign-off +0.016 over all modes)
+     - 0.000
+     - +0.040 (sign-off, every mode and corner)
+     - as 8d82408
+     - 0 router, 0 DRC deck
+     - as 8d82408
 
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each revision, one set of rows per configuration name. It
