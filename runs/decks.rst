@@ -591,3 +591,35 @@ latch-up rules), the interaction check of line 859 (4,771 s) and the
 boolean of line 1038 (742 s). The derivations ended and the first rule
 (NW.a) was written after 8,843 s, and the latch-up rules took from 12,688 s
 to 23,467 s, LU.a 4,315 s and LU.d1 3,697 s.
+
+10 Layouts of commit 9f3fa24
+============================
+
+The stricter antenna deck was run on both GDS files of the clean build of
+commit 9f3fa24 (run frame_turnover), with the settings of section 1.2 and
+the command below. The extra rules were not run on them.
+
+.. code-block:: text
+
+   make -f decks.mk decks-antenna DECKS_GDS=GDS DECKS_OUT=DIR
+
+The table below gives the two runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - GDS sha256
+     - Wall time
+     - Peak memory
+     - Markers
+   * - Base
+     - a5e79504...
+     - 3,290 s
+     - 7.3 GiB
+     - 0 in 31 rules
+   * - Final
+     - 80a3f134...
+     - 3,995 s
+     - 8.2 GiB
+     - 0 in 31 rules

@@ -132,5 +132,6 @@ coverage, lines / branches   1,894/1,896,  1,896/1,898,
 ===========================  ============  ============
 
 The views of the new layout read within 3.6 ps of its sign-off run (make
-views-signoff). Not run on the new GDS: the kit's extra DRC rules, the
-stricter antenna deck and the release bars.
+views-signoff). The stricter antenna deck finds no marker on either GDS
+file of this build. Not run on them: the kit's extra DRC rules and the
+release bars.
